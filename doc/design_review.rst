@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each finding below is a case
+that breaks the plan as first written. The table gives the fix now in the
+specification and the test or run that covers it. A second set of cases came
+from a later reading of the plan (R1 to R6). The state column says what has
+been run. "Open" means the covering test or run does not exist or has not
+passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 22 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Three coefficient macros stacked in one column are 499.8 um high in a
+       core of about 189 um.
+     - Serious
+     - The three stand upright side by side at the west edge with one shared
+       pin channel, and the solver and splatter front end move under the
+       moment row.
+     - Floorplan script and the CI floorplan check (positions, orientations,
+       inside the core, no overlap); placed layout picture.
+     - Open
+   * - 2
+     - Pair P updates bins 3 and 4, the next pair Q in the same cell bins 2
+       and 3. Q's ``b + 1`` matches P's first slot, whose sum Q's ``b``
+       replaced one cycle earlier, so bin 3 is written with bin 2's total.
+     - Serious
+     - The new ``b`` forwards from the held ``b`` or ``b + 1``, the new
+       ``b + 1`` only from the held ``b + 1``; otherwise the macro is read.
+     - Testbench run ``random`` on case ``random_a`` (guide one bin up and
+       down inside a cell), bit-exact; run ``flat`` for same-bin forwarding.
+     - Open
+   * - 3
+     - Only the solver cleared a cell, so band 0 of the first frame after reset
+       added onto the macros' power-up contents.
+     - Serious
+     - A touched bit per cell and half; the first update of an untouched cell
+       adds to zero and the solver skips untouched cells.
+     - Gate-level runs from random and all-ones memory starts; the four-state
+       simulation; the reset runs of the testbench followed by a bit-exact
+       frame.
+     - Open
+   * - 4
+     - At 240 x 60 on a 16 x 9 grid a band has about 1,600 pairs; reading 22
+       moments one per slot and 72 multiplies a cell dropped the flat frame
+       to 5.8 to 8.8 clocks a pair.
+     - Serious
+     - A whole cell is read in one slot, untouched cells are skipped, the flat
+       measurement uses 60 x 60 cells, and the smallest band at which the
+       solver keeps up is stated in the specification.
+     - ``FIGURE flat_pair_clocks`` (goal at most 5.0); run ``shortband``.
+     - Open
+   * - 5
+     - ``rst_n`` falls 300 ps after an edge with ``pair_tvalid`` and
+       ``pair_tready`` high; with only synchronous resets the ready stays high
+       to the next edge and a pair is accepted while the front end is
+       cleared.
+     - Serious
+     - Each AXI4-Stream ready and valid is the AND of its flip-flop and the
+       synchronized reset; ``hreadyout`` is high in reset and no address phase
+       is registered then.
+     - Testbench reset runs with an assertion that no handshake completes
+       while the domain is in reset, and an access in the first cycle after
+       each reset.
+     - Open
+   * - 6
+     - With synchronous resets, a clock gate whose enable resets to 0 passes no
+       edge, so flip-flops behind it never take their reset.
+     - Serious
+     - Every gate is forced open while its domain is in reset, and a reset
+       lasts at least four edges.
+     - Four-state Icarus simulation (no control output unknown after reset);
+       gate-level runs.
+     - Open
+   * - 7
+     - Start and done toggles misfire when one domain is reset alone: a false
+       done, a frame nobody started, a lost start, and configuration written
+       2.5 ns after start racing the core's capture.
+     - Serious
+     - Four-phase level request and acknowledge, each domain's reset state
+       synchronized into the other, an aborted flag, busy set by the start
+       write itself and configuration writes refused from then on.
+     - Testbench reset and register runs; the crossings check of the sign-off
+       run.
+     - Open
+   * - 8
+     - OpenROAD's scan insertion cannot use the kit's scan flip-flops, which
+       have only an inverted output and no test description.
+     - Serious
+     - The project's own script swaps flip-flops to scan flip-flops and
+       stitches eight chains by placement.
+     - Scan shift simulation through every chain on the final netlist; CI
+       floorplan check counting the flip-flops in each chain.
+     - Open
+   * - 9
+     - The kit's macro models OR each write into the old word, so no run can
+       be bit-exact.
+     - Serious
+     - The project's own models of both macros with an overwriting write,
+       named as the macros' models in every simulation.
+     - The testbench and gate-level runs with those models.
+     - Open
+   * - 10
+     - Column sets drawn apart from the bin select send 2,496 bits across the
+       slicer band, about 93% of the M4 and M6 tracks.
+     - Serious
+     - Column sets, bin-select muxes and guide interpolation sit together next
+       to the coefficient pins, so about 600 bits travel east.
+     - Global-route congestion map and overflow of the first routed run.
+     - Open
+   * - 11
+     - Luma 1023 gave ``t = 448``, so bin ``b + 1`` reached bin 8.
+     - Minor
+     - ``t`` saturates at ``64 * (GUIDE_BINS - 1) - 1`` in the splatter, the
+       slicer and the model.
+     - Cases ``random_a`` and ``white`` (R = G = B = 1023 in both passes).
+     - Open
+   * - 12
+     - About 9,000 scan flip-flops alone take about 3,300 um2, so the cell
+       area estimate of 6,000 um2 was low.
+     - Minor
+     - The estimate is raised and the outline is sized at the first synthesis.
+     - First synthesis area report and its run record.
+     - Open
+   * - 13
+     - With the output FIFO empty, ``sliced_tready`` chose between bypass and
+       a FIFO write and so enabled 768 storage flip-flops.
+     - Minor
+     - Every valid pipeline output is written to the FIFO's tail; the ready
+       moves only the read pointer, the count and the output register.
+     - Placed and signed-off timing of ``sliced_tready``; run with random
+       ready patterns.
+     - Open
+   * - 14
+     - 3,600 pairs x 64 x 16,352 exceeds 2^31; a signed accumulator
+       overflows.
+     - Minor
+     - Moments are unsigned and a cell holds at most 4,096 pairs (``CW`` and
+       ``CH`` at most 64).
+     - Case ``white`` (4,096 pairs at weight 64, largest ``1023 * R'`` sum).
+     - Open
+   * - R1
+     - After an 8-cycle stall of ``sliced_tready`` eight pixels stay queued
+       while input and output both move one pixel a clock, so every later
+       pixel takes about 22 cycles.
+     - Serious
+     - The block counts pixels held from input to output, and ``pixel_tready``
+       is granted only while that count stays at 20 or less.
+     - Backpressure run asserting at most 20 pixels held and the latency bound
+       after a stall.
+     - Open
+   * - R2
+     - A dark flat cell (input 5, output 10, 3,600 pairs at weight 62) rounds
+       ``R * R`` to 0 and gives a negative last pivot at ``L = 2^16``.
+     - Serious
+     - ``L`` is at least ``rnd(M[9], 12) + 1``, which exceeds the worst
+       rounding error of ``2 N`` in spectral norm.
+     - Model test of the dark flat cell with and without the bound; case
+       ``random_b`` bit-exact.
+     - Open
+   * - R3
+     - A core reset of four edges during a frame ends before the fabric side
+       drops the request, so the core sees a rise and starts a frame that
+       software sees as aborted.
+     - Serious
+     - The core's request synchronizer and edge flip-flop reset to 1, so a
+       frame starts only on a request seen low after the reset.
+     - Reset run with a four-edge core reset while the request is high.
+     - Open
+   * - R4
+     - A fabric reset during a frame clears busy, so a second start collides
+       with the running frame.
+     - Serious
+     - The core's active level is synchronized into ``hclk`` by flip-flops that
+       reset to 1; busy stays high and writes are refused until it falls.
+     - Fabric reset run: ``BUSY`` and refused writes during the old frame.
+     - Open
+   * - R5
+     - The first AHB transfer in the cycle after ``hresetn`` rises is
+       acknowledged while the internal synchronized reset still holds the
+       registers, so the write is lost.
+     - Serious
+     - The address-phase registers reset from ``hresetn`` directly, and
+       ``hreadyout`` stays low in the data phase until the internal reset has
+       ended.
+     - Fabric reset run with a write in the first cycle after the reset.
+     - Open
+   * - R6
+     - After a core reset in mid-pass the source keeps sending its old frame,
+       and a counter-based sequencer takes the remainder as the top of the new
+       frame.
+     - Serious
+     - After each start every input pass discards transfers until one has
+       ``tuser`` set.
+     - Core reset runs in both passes with the source continuing its frame,
+       then a bit-exact frame.
+     - Open
