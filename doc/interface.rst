@@ -87,7 +87,7 @@ offset   name            access  fields
 0x024    ``CELL``        RW      [6:0] ``CW`` (1 to 64), [22:16] ``CH`` (1 to 64); reset 60, 60
 0x028    ``FCELL``       RW      [9:0] ``FW`` (48 to 1023), [25:16] ``FH`` (1 to 1023); reset 240, 240
 0x02C    ``X_RECIP``     RW      [17:0], software writes ``floor(2^23 / FW + 1/2)``; reset 34,953
-0x030    ``Y_RECIP``     RW      [17:0], likewise for ``FH``; reset 34,953
+0x030    ``Y_RECIP``     RW      [23:0], likewise for ``FH``; reset 34,953
 0x034    ``LAMBDA``      RW      [23:0] regularization; reset 4,096
 =======  ==============  ======  =========================================================
 

@@ -79,7 +79,9 @@ integers. Two helpers are used throughout::
               = floor((v + 2^(s-1)) / 2^s)     if s > 0     (round half up, also for v < 0)
     sat(v, n) = min(max(v, -2^(n-1)), 2^(n-1) - 1)
 
-Every right shift in the block is ``rnd``. Coefficients are 13-bit two's
+Every rounding in the block is ``rnd``. In the formulas, ``>>`` is a plain
+right shift (floor) and ``&`` selects bits, and a rounding constant written
+before ``>>`` is part of the formula. Coefficients are 13-bit two's
 complement: gains are s2.10 (1.0 is 1024) and offsets are s10.2 (one code is
 4).
 
@@ -190,7 +192,8 @@ The solver takes one finished half at a time. It reads each touched cell whole
 (704 bits) in one solver slot, solves it and writes its coefficients. An
 untouched cell is not read and gets the prior model: unit gain on its own
 channel, zero on the others and a zero offset. A cell is processed in the
-order of its columns and, inside a column, its bins.
+order of column (0 to ``GX - 1``) and, inside a column, of bin. Columns from
+``GX`` on are neither read nor solved.
 
 System and regularization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +209,8 @@ rounded product is off by at most half a unit, so the rounded matrix differs
 from the exact one by at most ``2 N`` in spectral norm, where ``N`` is the
 cell's weight sum. ``M[9]`` is about ``16,352 N``, so the lower bound on ``L``
 keeps ``A`` positive definite in every cell, including dark flat ones where
-the rounded moments alone would give a negative pivot.
+the rounded moments alone would give a negative pivot or saturated
+coefficients.
 
 Every entry of ``A`` and ``B`` is at most ``A[3][3]``. The system is
 normalized so that ``A[3][3]`` fits 20 bits, then scaled to 10 fraction
@@ -301,7 +305,8 @@ from address ``(row * 16 + column) * WPC``. The 16 x 9 grid uses 1,584 of
 
 The solver writes a cell's words as they fill, so a word is never written in
 part. The store is written only by the solver in the low-resolution pass and
-read only by the slicer in the slice pass.
+read only by the slicer in the slice pass. Words of cells outside the
+``GX`` x ``GY`` grid are never written and never read.
 
 Slicer
 ------
@@ -318,7 +323,9 @@ grid columns. Positions outside the outer centres are clamped::
     else:                      jx = D div (2FW)
                                ax = min(rnd((D mod 2FW) * X_RECIP, 16), 256)
 
-``X_RECIP`` is a register that software sets to ``floor(2^23 / FW + 1/2)``, so
+``X_RECIP`` is a register that software sets to ``floor(2^23 / FW + 1/2)``
+(18 bits for ``FW`` of 48 or more; ``Y_RECIP`` has 24 bits because ``FH`` may
+be 1), so
 ``ax`` is the distance from the centre of column ``jx`` in 1/256 of a cell.
 Rows use the same rule with ``y``, ``FH``, ``GY`` and ``Y_RECIP``, giving
 ``jy`` and ``ay``. The left column set is grid column ``jx`` and the right set

@@ -48,7 +48,7 @@ signal               width  register field
 ``cfg_fcell_w``      10     ``FCELL.FW``
 ``cfg_fcell_h``      10     ``FCELL.FH``
 ``cfg_x_recip``      18     ``X_RECIP``
-``cfg_y_recip``      18     ``Y_RECIP``
+``cfg_y_recip``      24     ``Y_RECIP``
 ``cfg_lambda``       24     ``LAMBDA``
 ===================  =====  ======================================
 

@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import bgu_model as model
+
+CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+WHITE = (1023, 1023, 1023)
+
+
+def clamp(value, low=0, high=1023):
+    return min(max(value, low), high)
+
+
+def registers(GX, GY, CW, CH, FW, FH, LAMBDA=4096):
+    config = {
+        "GX": GX, "GY": GY, "CW": CW, "CH": CH, "FW": FW, "FH": FH,
+        "X_RECIP": model.recip_register(FW),
+        "Y_RECIP": model.recip_register(FH),
+        "LAMBDA": LAMBDA,
+    }
+    return config, model.register_values(config)
+
+
+def pair_size(config):
+    return config["GX"] * config["CW"], config["GY"] * config["CH"]
+
+
+def pixel_size(config):
+    return config["GX"] * config["FW"], config["GY"] * config["FH"]
+
+
+def random_rgb(rng):
+    return tuple(rng.randrange(1024) for _ in range(3))
+
+
+def rgb_in_bin(rng, target, spread, bins=model.GUIDE_BINS):
+    """Random colour whose guide bin is target, drawn around a gray of that bin."""
+    while True:
+        gray = ((target * 64 + rng.randrange(64)) * 16 + 8) // (bins - 1)
+        rgb = tuple(clamp(gray + rng.randint(-spread, spread)) for _ in range(3))
+        if model.guide(model.luma(*rgb), bins)[0] == target:
+            return rgb
+
+
+# SMOOTH IMAGES
+
+def smooth_field(rng, width, height, step, low, high):
+    """Random values on a coarse lattice, bilinearly interpolated in integers."""
+    columns = width // step + 2
+    rows = height // step + 2
+    nodes = [[rng.randint(low, high) for _ in range(columns)] for _ in range(rows)]
+    area = step * step
+    field = []
+    for y in range(height):
+        node_y, fy = divmod(y, step)
+        line = []
+        for x in range(width):
+            node_x, fx = divmod(x, step)
+            value = (nodes[node_y][node_x] * (step - fx) * (step - fy)
+                     + nodes[node_y][node_x + 1] * fx * (step - fy)
+                     + nodes[node_y + 1][node_x] * (step - fx) * fy
+                     + nodes[node_y + 1][node_x + 1] * fx * fy)
+            line.append((value + area // 2) // area)
+        field.append(line)
+    return field
+
+
+def upsample(image, width, height, scale_x, scale_y):
+    """Bilinear upsampling by integer factors, sample centres aligned, edges clamped."""
+    source_height = len(image)
+    source_width = len(image[0])
+    area = 4 * scale_x * scale_y
+    result = []
+    for y in range(height):
+        # Source position (2y + 1 - scale_y) / (2 scale_y) in units of 1 / (2 scale_y).
+        position_y = max(2 * y + 1 - scale_y, 0)
+        top, fy = divmod(position_y, 2 * scale_y)
+        bottom = min(top + 1, source_height - 1)
+        line = []
+        for x in range(width):
+            position_x = max(2 * x + 1 - scale_x, 0)
+            left, fx = divmod(position_x, 2 * scale_x)
+            right = min(left + 1, source_width - 1)
+            channels = []
+            for c in range(3):
+                value = (image[top][left][c] * (2 * scale_x - fx) * (2 * scale_y - fy)
+                         + image[top][right][c] * fx * (2 * scale_y - fy)
+                         + image[bottom][left][c] * (2 * scale_x - fx) * fy
+                         + image[bottom][right][c] * fx * fy)
+                channels.append((value + area // 2) // area)
+            line.append(tuple(channels))
+        result.append(line)
+    return result
+
+
+# CASES
+
+def flat_case():
+    config, words = registers(GX=4, GY=1, CW=60, CH=60, FW=48, FH=16)
+    width, height = pair_size(config)
+    pairs = [((438, 438, 438), (500, 480, 520))] * (width * height)
+
+    levels = (438, 438, 438, 120, 300, 700, 1023)
+    width, height = pixel_size(config)
+    pixels = []
+    for y in range(height):
+        for x in range(width):
+            gray = levels[(x // 5 + y) % len(levels)]
+            pixels.append((gray, gray, gray))
+    return words, pairs, pixels
+
+
+def workload_case():
+    rng = random.Random(2001)
+    config, words = registers(GX=4, GY=2, CW=16, CH=16, FW=64, FH=32)
+    width, height = pair_size(config)
+
+    # low-resolution input
+    base = smooth_field(rng, width, height, 8, 30, 990)
+    red_shift = smooth_field(rng, width, height, 16, -140, 140)
+    blue_shift = smooth_field(rng, width, height, 16, -140, 140)
+    image = [[(clamp(base[y][x] + red_shift[y][x]),
+               clamp(base[y][x]),
+               clamp(base[y][x] + blue_shift[y][x])) for x in range(width)] for y in range(height)]
+
+    # colour transform, gains in 1/256, offsets in codes
+    gain_fields = [smooth_field(rng, width, height, 16, 170 if i == c else -50, 330 if i == c else 50)
+                   for c in range(3) for i in range(3)]
+    offset_fields = [smooth_field(rng, width, height, 16, -60, 60) for _ in range(3)]
+    curve = rng.randint(80, 160)
+
+    pairs = []
+    for y in range(height):
+        for x in range(width):
+            rgb = image[y][x]
+            y_luma = model.luma(*rgb)
+            bend = curve * y_luma * (1023 - y_luma) // (1023 * 256)
+            out = []
+            for c in range(3):
+                mix = sum(gain_fields[3 * c + i][y][x] * rgb[i] for i in range(3))
+                value = (mix + 128) // 256 + offset_fields[c][y][x] + bend + rng.randint(-3, 3)
+                out.append(clamp(value))
+            pairs.append((rgb, tuple(out)))
+
+    # full-resolution input
+    full_width, full_height = pixel_size(config)
+    full = upsample(image, full_width, full_height, full_width // width, full_height // height)
+    pixels = []
+    for y in range(full_height):
+        for x in range(full_width):
+            pixels.append(tuple(clamp(value + rng.randint(-4, 4)) for value in full[y][x]))
+    return words, pairs, pixels
+
+
+def random_a_case():
+    rng = random.Random(2002)
+    config, words = registers(GX=3, GY=2, CW=8, CH=6, FW=48, FH=12)
+    width, height = pair_size(config)
+    top_bin = model.GUIDE_BINS - 2
+
+    # Inside each row of a cell the guide walks one bin up or down per pair.
+    pairs = []
+    for y in range(height):
+        for x in range(width):
+            if x % config["CW"] == 0:
+                walk = rng.randint(0, top_bin)
+            elif walk == 0:
+                walk = 1
+            elif walk == top_bin:
+                walk = top_bin - 1
+            else:
+                walk += rng.choice((-1, 1))
+            if walk == top_bin and rng.randrange(2) == 0:
+                rgb = WHITE
+            else:
+                rgb = rgb_in_bin(rng, walk, 40)
+            pairs.append((rgb, random_rgb(rng)))
+
+    full_width, full_height = pixel_size(config)
+    pixels = []
+    for _ in range(full_width * full_height):
+        pick = rng.randrange(12)
+        if pick == 0:
+            pixels.append(WHITE)
+        elif pick == 1:
+            pixels.append((0, 0, 0))
+        else:
+            pixels.append(random_rgb(rng))
+    return words, pairs, pixels
+
+
+def random_b_case():
+    rng = random.Random(2003)
+    config, words = registers(GX=5, GY=3, CW=5, CH=4, FW=50, FH=6, LAMBDA=1)
+    width, height = pair_size(config)
+    dark_cells = {(0, 0), (0, 3), (1, 1), (2, 4), (2, 0)}
+
+    gains = [[rng.randint(150, 330) if i == c else rng.randint(-60, 60) for i in range(3)] for c in range(3)]
+    pairs = []
+    for y in range(height):
+        for x in range(width):
+            if (y // config["CH"], x // config["CW"]) in dark_cells:
+                pairs.append(((5, 5, 5), (10, 10, 10)))
+                continue
+            rgb = random_rgb(rng)
+            out = tuple(clamp((sum(gains[c][i] * rgb[i] for i in range(3)) + 128) // 256
+                              + rng.randint(-40, 40)) for c in range(3))
+            pairs.append((rgb, out))
+
+    full_width, full_height = pixel_size(config)
+    pixels = []
+    for y in range(full_height):
+        for x in range(full_width):
+            if (y // config["FH"], x // config["FW"]) in dark_cells and rng.randrange(2) == 0:
+                pixels.append((5, 5, 5))
+            else:
+                pixels.append(random_rgb(rng))
+    return words, pairs, pixels
+
+
+def white_case():
+    rng = random.Random(2004)
+    config, words = registers(GX=1, GY=1, CW=64, CH=64, FW=48, FH=4)
+    width, height = pair_size(config)
+    pairs = [((877, 877, 877), WHITE)] * (width * height)
+
+    full_width, full_height = pixel_size(config)
+    pixels = []
+    for index in range(full_width * full_height):
+        pick = index % 4
+        if pick == 0:
+            pixels.append(WHITE)
+        elif pick == 1:
+            pixels.append((877, 877, 877))
+        else:
+            pixels.append(random_rgb(rng))
+    return words, pairs, pixels
+
+
+def shortband_case():
+    rng = random.Random(2005)
+    config, words = registers(GX=16, GY=3, CW=2, CH=2, FW=48, FH=2)
+    width, height = pair_size(config)
+
+    gains = [[rng.randint(180, 300) if i == c else rng.randint(-40, 40) for i in range(3)] for c in range(3)]
+    pairs = []
+    for _ in range(width * height):
+        rgb = rgb_in_bin(rng, rng.randrange(model.GUIDE_BINS - 1), 120)
+        out = tuple(clamp((sum(gains[c][i] * rgb[i] for i in range(3)) + 128) // 256
+                          + rng.randint(-20, 20)) for c in range(3))
+        pairs.append((rgb, out))
+
+    full_width, full_height = pixel_size(config)
+    pixels = [random_rgb(rng) for _ in range(full_width * full_height)]
+    return words, pairs, pixels
+
+
+CASES = {
+    "flat": flat_case,
+    "workload": workload_case,
+    "random_a": random_a_case,
+    "random_b": random_b_case,
+    "white": white_case,
+    "shortband": shortband_case,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test cases.")
+    parser.add_argument("--out", type=Path, default=CASES_FOLDER, help="folder that receives one folder per case")
+    parser.add_argument("names", nargs="*", help="cases to write, default all")
+    arguments = parser.parse_args(argv)
+
+    unknown = sorted(set(arguments.names) - set(CASES))
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}; known cases are {', '.join(CASES)}")
+    for name in arguments.names or CASES:
+        words, pairs, pixels = CASES[name]()
+        model.write_case(arguments.out / name, words, pairs, pixels)
+        print(f"{name}: {len(pairs)} pairs, {len(pixels)} pixels")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
