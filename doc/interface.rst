@@ -99,9 +99,13 @@ running a frame that began before a fabric reset.
 Responses
 ~~~~~~~~~
 
-Reads and accepted writes complete with OKAY and no wait state. A refused
-transfer gets the two-cycle ERROR response (``hreadyout`` low with ``hresp``
-high, then both high) and changes nothing. A transfer is refused when:
+Reads and accepted writes complete with OKAY. A write to ``CTRL``, ``GRID``,
+``CELL`` or ``FCELL`` takes one wait state (``hreadyout`` low, ``hresp`` low)
+in which its data is checked, because ``hreadyout`` leaves a flip-flop and the
+write data arrives only in the data phase. Every other transfer takes no wait
+state. A refused transfer gets the two-cycle ERROR response (``hreadyout`` low
+with ``hresp`` high, then both high), after the wait state where there is one,
+and changes nothing. A transfer is refused when:
 
 * ``hsize`` is not 2;
 * it writes ``GRID``, ``CELL``, ``FCELL``, ``X_RECIP``, ``Y_RECIP`` or
@@ -135,9 +139,11 @@ as a new event
 core reset while a frame runs                       frame ends, ``ABORTED`` set, no ``DONE``
 fabric reset while a frame runs                     frame runs to its end in the core, no
                                                     interrupt; ``BUSY`` reads 1 until it ends
-first AHB transfer in the cycle after ``hresetn``   accepted; ``hreadyout`` stays low in its data
-rises                                               phase until the internal reset has ended, then
-                                                    it completes normally
+first AHB transfer in the cycle after ``hresetn``   accepted; ``hreadyout`` stays low for the
+rises                                               first three cycles of its data phase, until the
+                                                    internal reset has ended and the core's state
+                                                    has crossed into ``hclk``, then it completes
+                                                    normally
 pairs arriving while the solver holds the other     ``pair_tready`` stays low until the solver
 half                                                releases it; no pair is lost
 pixels arriving before the coefficients of the      ``pixel_tready`` stays low until the column

@@ -447,4 +447,5 @@ Scan is full: every flip-flop except the reset synchronizers and the first
 stages of clock-domain synchronizers. Seven chains are in ``clk`` and one in
 ``hclk``. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both
 clocks run at 10 ns, ``scan_mode`` is 1, the resets are held inactive and
-``scan_en`` is timed.
+``scan_en`` is timed. In ``scan_mode`` each synchronized reset follows its
+pin directly, because the reset synchronizers are not in the chains.

@@ -83,8 +83,11 @@ Start handshake
 The fabric side raises ``req`` on an accepted ``START``. The core sees the
 synchronized ``req`` rise (its synchronizer and edge flip-flop reset to 1),
 captures the configuration and pulses ``frame_start``. At ``frame_done`` the
-core raises ``ack`` and holds it until it sees ``req`` low. The fabric side
-drops ``req`` when it sees ``ack`` high and reports the frame done. Two more
+core raises ``ack`` if it still sees ``req`` high, and holds it until it sees
+``req`` low. The fabric side drops ``req`` when it sees ``ack`` high, and
+reports the frame done when it then sees ``ack`` low, in the cycle in which
+``busy_h`` falls, so that a ``START`` written right after ``DONE`` is
+accepted. Two more
 levels cross into ``hclk``: the core's reset state and ``frame_active``, each
 through a synchronizer that resets to 1.
 
