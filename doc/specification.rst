@@ -163,8 +163,8 @@ held sum instead:
 When the new ``b + 1`` equals the old ``b`` (the guide fell by one bin), the
 held sum has already been replaced by the new ``b`` one cycle earlier, so the
 macro is read. It is current because every round writes both bins. A flat
-frame therefore runs with no macro reads and uses the forward path on every
-pair.
+frame therefore reads the macros only when a pair enters a new cell, and every
+other pair uses the forward path.
 
 Touched bits
 ~~~~~~~~~~~~

@@ -108,9 +108,33 @@ Splatter to moment store
 ------------------------
 
 ``bgu_splat_front`` counts pairs, forms the products and sends one update a
-pair. The fields are the unit owners' choice, with at least the grid column,
-the bin ``b``, the weighted increments of both bins and flags for the last
-pair of a band and of the frame. ``bgu_splat_front`` drives ``pair_tready``.
+pair. Both units follow the store's free-running five-phase round. The pair
+reaches the store two rounds after it was accepted. ``pair_tready`` is high
+only in phase 1, so at most one pair is taken a round.
+
+=======================  ========  =====  ==============================================
+signal                   from      width  meaning and timing
+=======================  ========  =====  ==============================================
+``round_phase``          store     5      one-hot phase: 0 read ``b``, 1 read ``b + 1``
+                                          and add ``b``, 2 write ``b`` and add ``b + 1``,
+                                          3 write ``b + 1``, 4 solver slot
+``store_hold``           store     1      a finished band waits for the solver to
+                                          release the other half; the splatter stops
+                                          for whole rounds
+``update_valid``         splatter  1      the next round carries a pair; loaded at the
+                                          end of phase 4 with the fields below
+``update_column``        splatter  4      grid column
+``update_bin``           splatter  3      bin ``b``
+``update_row``           splatter  4      grid row (band)
+``update_band_end``      splatter  1      last pair of the band
+``update_frame_end``     splatter  1      last pair of the frame
+``update_increment``     splatter  440    moment ``k`` in bits ``[20k + 19 : 20k]``:
+                                          ``(64 - w) * p`` in phase 1, ``w * p`` in
+                                          phase 2
+=======================  ========  =====  ==============================================
+
+The solver is granted the port in phase 4 of every round, and in every phase
+of a round that carries no pair.
 
 Moment store to solver
 ----------------------
