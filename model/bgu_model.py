@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-GUIDE_BINS = 8
+GUIDE_BINS = 6
 STORE_WORDS = 2048
 STORE_COLUMNS = 16  # grid columns per row in the coefficient store address
 MOMENTS = 22

@@ -98,12 +98,21 @@ def upsample(image, width, height, scale_x, scale_y):
 
 # CASES
 
+def gray_on_bin(target):
+    """The darkest gray whose guide falls on bin target with weight 0."""
+    return next(level for level in range(1024) if model.guide(level) == (target, 0))
+
+
+FLAT_GRAY = gray_on_bin((model.GUIDE_BINS - 2) // 2)
+TOP_GRAY = gray_on_bin(model.GUIDE_BINS - 2)
+
+
 def flat_case():
     config, words = registers(GX=4, GY=1, CW=60, CH=60, FW=48, FH=16)
     width, height = pair_size(config)
-    pairs = [((438, 438, 438), (500, 480, 520))] * (width * height)
+    pairs = [((FLAT_GRAY,) * 3, (500, 480, 520))] * (width * height)
 
-    levels = (438, 438, 438, 120, 300, 700, 1023)
+    levels = (FLAT_GRAY, FLAT_GRAY, FLAT_GRAY, 120, 300, 700, 1023)
     width, height = pixel_size(config)
     pixels = []
     for y in range(height):
@@ -225,7 +234,7 @@ def white_case():
     rng = random.Random(2004)
     config, words = registers(GX=1, GY=1, CW=64, CH=64, FW=48, FH=4)
     width, height = pair_size(config)
-    pairs = [((877, 877, 877), WHITE)] * (width * height)
+    pairs = [((TOP_GRAY,) * 3, WHITE)] * (width * height)
 
     full_width, full_height = pixel_size(config)
     pixels = []
@@ -234,7 +243,7 @@ def white_case():
         if pick == 0:
             pixels.append(WHITE)
         elif pick == 1:
-            pixels.append((877, 877, 877))
+            pixels.append((TOP_GRAY,) * 3)
         else:
             pixels.append(random_rgb(rng))
     return words, pairs, pixels

@@ -38,9 +38,11 @@ def test_luma_of_white_is_1023():
 
 
 def test_guide_saturates_at_luma_1023():
-    assert model.guide(1023) == (6, 63)
-    assert model.guide(438) == (3, 0)
-    assert model.guide(877) == (6, 0)
+    assert model.guide(1023, 8) == (6, 63)
+    assert model.guide(438, 8) == (3, 0)
+    assert model.guide(877, 8) == (6, 0)
+    assert model.guide(408, 6) == (2, 0)
+    assert model.guide(818, 6) == (4, 0)
     for bins in (6, 7, 8):
         assert model.guide(1023, bins) == (bins - 2, 63)
         assert all(model.guide(y, bins)[0] + 1 < bins for y in range(1024))
@@ -211,9 +213,9 @@ def test_dark_flat_cell_without_lower_bound():
 
 def test_prior_cell_packing():
     config = {"GX": 3, "GY": 2}
-    store = model.build_store(config, {})
+    store = model.build_store(config, {}, 8)
     base = (1 * 16 + 2) * 11
-    assert model.cell_address(1, 2) == base == 198
+    assert model.cell_address(1, 2, 8) == base == 198
     assert [store[base + word][0] for word in range(3)] == [0x400, 0x800000, 0x1000000000]
     assert [store[base + word][1] for word in range(3)] == [0x800000, 0x1000000000, 0]
     assert store[base + 10] == [0, 0, 0x400]
@@ -239,7 +241,7 @@ def test_flat_case_gives_constant_output():
     for rgb, out in zip(pixels, sliced):
         by_level.setdefault(rgb, set()).add(out)
     assert all(len(outputs) == 1 for outputs in by_level.values())
-    assert by_level[(438, 438, 438)] == {(500, 480, 520)}
+    assert by_level[(cases.FLAT_GRAY,) * 3] == {(500, 480, 520)}
     assert by_level[(1023, 1023, 1023)] == {(1023, 1023, 1023)}
 
 

@@ -1,6 +1,6 @@
 // Top of the bilateral guided upsampling engine.
 module bgu #(
-  parameter int GUIDE_BINS = 8
+  parameter int GUIDE_BINS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
