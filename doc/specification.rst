@@ -3,7 +3,9 @@ Assemblage-BGU specification
 
 Assemblage-BGU is the bilateral guided upsampling engine of the camera ISP.
 For every frame it fits a 3x4 affine colour model to each cell of a grid of
-up to 16 x 9 cells and ``GUIDE_BINS`` guide bins, from a low-resolution
+up to 16 x 9 cells and ``GUIDE_BINS`` guide bins (6 in this build, chosen
+from the 6 to 8 that the requirements allow because the first synthesis came
+out far above the planned cell count), from a low-resolution
 stream of input and output pairs, and then applies the interpolated models to
 the full-resolution frame at one pixel per clock. The block is one hardened
 partition, ``bgu``, closed flat on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V,
