@@ -35,8 +35,21 @@
     "files": ["tb/bgu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=flat"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=flat",
+      "+test=workload",
+      "+test=random +case=random_a",
+      "+test=random +case=random_b",
+      "+test=random +case=white",
+      "+test=stress +case=random_a +seed=1",
+      "+test=stress +case=random_b +seed=2",
+      "+test=stress +case=workload +seed=3",
+      "+test=shortband",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bgu_model.py",

@@ -21,3 +21,6 @@ sdc = ["constraints/bgu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bgu_shift.sdc"]
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,42 @@
+// Luma, guide bin and guide weight of each full-resolution pixel.
+module bgu_slice_guide #(
+  parameter int GUIDE_BINS = 8
+) (
+  input  logic        clk,
+  input  logic [29:0] pixel,      // {b, g, r}
+  output logic [2:0]  bin,
+  output logic [5:0]  weight
+);
+
+  localparam int GUIDE_LAST = 64 * (GUIDE_BINS - 1) - 1;
+
+  logic [9:0]  red;
+  logic [9:0]  green;
+  logic [9:0]  blue;
+  logic [17:0] luma_sum;
+  logic [9:0]  luma;
+  logic [12:0] guide_sum;
+  logic [8:0]  guide_raw;
+  logic [8:0]  guide;
+
+  // LUMA
+  assign red = pixel[9:0];
+  assign green = pixel[19:10];
+  assign blue = pixel[29:20];
+  assign luma_sum = 18'd77 * red + 18'd150 * green + 18'd29 * blue + 18'd128;
+
+  always_ff @(posedge clk) begin
+    luma <= luma_sum[17:8];
+  end
+
+  // BIN AND WEIGHT
+  assign guide_sum = 13'(GUIDE_BINS - 1) * {3'd0, luma} + 13'd8;
+  assign guide_raw = guide_sum[12:4];
+  assign guide = (guide_raw > 9'(GUIDE_LAST)) ? 9'(GUIDE_LAST) : guide_raw;
+
+  always_ff @(posedge clk) begin
+    bin <= guide[8:6];
+    weight <= guide[5:0];
+  end
+
+endmodule
