@@ -38,7 +38,7 @@ passed yet.
        ``b + 1`` only from the held ``b + 1``; otherwise the macro is read.
      - Testbench run ``random`` on case ``random_a`` (guide one bin up and
        down inside a cell), bit-exact; run ``flat`` for same-bin forwarding.
-     - Open
+     - Bench passed (commit 0b5596c)
    * - 3
      - Only the solver cleared a cell, so band 0 of the first frame after reset
        added onto the macros' power-up contents.
@@ -48,7 +48,7 @@ passed yet.
      - Gate-level runs from random and all-ones memory starts; the four-state
        simulation; the reset runs of the testbench followed by a bit-exact
        frame.
-     - Open
+     - Bench reset runs passed (commit 0b5596c); gate-level and four-state runs not run yet
    * - 4
      - At 240 x 60 on a 16 x 9 grid a band has about 1,600 pairs; reading 22
        moments one per slot and 72 multiplies a cell dropped the flat frame
@@ -58,7 +58,7 @@ passed yet.
        measurement uses 60 x 60 cells, and the smallest band at which the
        solver keeps up is stated in the specification.
      - ``FIGURE flat_pair_clocks`` (goal at most 5.0); run ``shortband``.
-     - Open
+     - Passed: 5.00 clocks a pair; the short-band run stalled 13,020 cycles and passed (commit 0b5596c)
    * - 5
      - ``rst_n`` falls 300 ps after an edge with ``pair_tvalid`` and
        ``pair_tready`` high; with only synchronous resets the ready stays high
@@ -71,7 +71,7 @@ passed yet.
      - Testbench reset runs with an assertion that no handshake completes
        while the domain is in reset, and an access in the first cycle after
        each reset.
-     - Open
+     - Bench passed (commit 0b5596c)
    * - 6
      - With synchronous resets, a clock gate whose enable resets to 0 passes no
        edge, so flip-flops behind it never take their reset.
@@ -80,7 +80,7 @@ passed yet.
        lasts at least four edges.
      - Four-state Icarus simulation (no control output unknown after reset);
        gate-level runs.
-     - Open
+     - Open: four-state and gate-level runs not run yet
    * - 7
      - Start and done toggles misfire when one domain is reset alone: a false
        done, a frame nobody started, a lost start, and configuration written
@@ -91,7 +91,7 @@ passed yet.
        write itself and configuration writes refused from then on.
      - Testbench reset and register runs; the crossings check of the sign-off
        run.
-     - Open
+     - Bench passed (commit 0b5596c); crossings check not run yet
    * - 8
      - OpenROAD's scan insertion cannot use the kit's scan flip-flops, which
        have only an inverted output and no test description.
@@ -108,7 +108,7 @@ passed yet.
      - The project's own models of both macros with an overwriting write,
        named as the macros' models in every simulation.
      - The testbench and gate-level runs with those models.
-     - Open
+     - Bench passed with the own models (commit 0b5596c); gate-level runs not run yet
    * - 10
      - Column sets drawn apart from the bin select send 2,496 bits across the
        slicer band, about 93% of the M4 and M6 tracks.
@@ -123,7 +123,7 @@ passed yet.
      - ``t`` saturates at ``64 * (GUIDE_BINS - 1) - 1`` in the splatter, the
        slicer and the model.
      - Cases ``random_a`` and ``white`` (R = G = B = 1023 in both passes).
-     - Open
+     - Bench passed (commit 0b5596c)
    * - 12
      - About 9,000 scan flip-flops alone take about 3,300 um2, so the cell
        area estimate of 6,000 um2 was low.
@@ -147,7 +147,7 @@ passed yet.
      - Moments are unsigned and a cell holds at most 4,096 pairs (``CW`` and
        ``CH`` at most 64).
      - Case ``white`` (4,096 pairs at weight 64, largest ``1023 * R'`` sum).
-     - Open
+     - Bench passed (commit 0b5596c)
    * - R1
      - After an 8-cycle stall of ``sliced_tready`` eight pixels stay queued
        while input and output both move one pixel a clock, so every later
@@ -157,7 +157,7 @@ passed yet.
        is granted only while that count stays at 20 or less.
      - Backpressure run asserting at most 20 pixels held and the latency bound
        after a stall.
-     - Open
+     - Bench passed, at most 20 pixels held (commit 0b5596c)
    * - R2
      - A dark flat cell (input 5, output 10, 3,600 pairs at weight 62) rounds
        ``R * R`` to 0 and gives a negative last pivot at ``L = 2^16``.
@@ -166,7 +166,7 @@ passed yet.
        rounding error of ``2 N`` in spectral norm.
      - Model test of the dark flat cell with and without the bound; case
        ``random_b`` bit-exact.
-     - Open
+     - Model test and bench passed (commit 0b5596c)
    * - R3
      - A core reset of four edges during a frame ends before the fabric side
        drops the request, so the core sees a rise and starts a frame that
@@ -175,7 +175,7 @@ passed yet.
      - The core's request synchronizer and edge flip-flop reset to 1, so a
        frame starts only on a request seen low after the reset.
      - Reset run with a four-edge core reset while the request is high.
-     - Open
+     - Bench passed (commit 0b5596c)
    * - R4
      - A fabric reset during a frame clears busy, so a second start collides
        with the running frame.
@@ -183,7 +183,7 @@ passed yet.
      - The core's active level is synchronized into ``hclk`` by flip-flops that
        reset to 1; busy stays high and writes are refused until it falls.
      - Fabric reset run: ``BUSY`` and refused writes during the old frame.
-     - Open
+     - Bench passed (commit 0b5596c)
    * - R5
      - The first AHB transfer in the cycle after ``hresetn`` rises is
        acknowledged while the internal synchronized reset still holds the
@@ -193,7 +193,7 @@ passed yet.
        ``hreadyout`` stays low in the data phase until the internal reset has
        ended.
      - Fabric reset run with a write in the first cycle after the reset.
-     - Open
+     - Bench passed (commit 0b5596c)
    * - R6
      - After a core reset in mid-pass the source keeps sending its old frame,
        and a counter-based sequencer takes the remainder as the top of the new
@@ -203,4 +203,4 @@ passed yet.
        ``tuser`` set.
      - Core reset runs in both passes with the source continuing its frame,
        then a bit-exact frame.
-     - Open
+     - Bench passed (commit 0b5596c)
