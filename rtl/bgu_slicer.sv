@@ -147,6 +147,7 @@ module bgu_slicer #(
 
   logic                          head_valid;
   logic [32:0]                   head_data;
+  logic                          head_frame_end;
   logic                          taken;
   logic [4:0]                    held;
   logic [4:0]                    held_with_new;
@@ -192,7 +193,7 @@ module bgu_slicer #(
         end
       end
       DRAIN: begin
-        if (taken & head_data[32]) begin
+        if (taken & head_frame_end) begin
           phase_next = IDLE;
         end
       end
@@ -526,6 +527,7 @@ module bgu_slicer #(
   assign sliced_tdata = head_data[29:0];
   assign sliced_tuser = head_data[30];
   assign sliced_tlast = head_data[31];
+  assign head_frame_end = head_data[32];
 
   // HELD PIXELS AND READY
   // sliced_tready arrives late, so it only selects the held count, and the
@@ -549,7 +551,7 @@ module bgu_slicer #(
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= taken & head_data[32];
+      done <= taken & head_frame_end;
     end
   end
 
