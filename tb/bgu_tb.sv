@@ -49,6 +49,12 @@ module bgu_tb;
   localparam int MAX_OPS = 8;
   localparam int POLL_LIMIT = 400;
   localparam int RELEASE_EDGES = 4;
+  localparam int RELEASE_WAITS = 3;           // data phase of the first transfer after hresetn
+  localparam int GUIDE_BINS = 6;               // the build's bin count, for which the cases were written
+  localparam int WIDE_COLUMNS = 9;
+  localparam int WIDE_CELL_WIDTH = 64;
+  localparam int WIDE_FCELL_HEIGHT = 2;
+  localparam logic [63:0] BLACK_PAIR = 64'h0;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_PHASE_NS = 0.37;        // keeps hclk edges off the clk grid at the start
   localparam real AHB_DRIVE_NS = 0.2;
@@ -997,6 +1003,92 @@ module bgu_tb;
     accesses.delete();
   endtask
 
+  // WIDE FLAT FRAME
+  function automatic int guide_bin(input logic [29:0] rgb);
+    int luma;
+    int position;
+    luma = (77 * int'(rgb[9:0]) + 150 * int'(rgb[19:10]) + 29 * int'(rgb[29:20]) + 128) >> 8;
+    position = (luma * (GUIDE_BINS - 1) + 8) >> 4;
+    if (position > 64 * (GUIDE_BINS - 1) - 1) position = 64 * (GUIDE_BINS - 1) - 1;
+    return position >> 6;
+  endfunction
+
+  // Every cell of nine columns gets the flat case's pairs plus black pairs, which touch
+  // only bins below the flat bin. Bins from the flat bin up then solve as in the flat case,
+  // so a pixel whose guide bin is at least the flat bin must slice as it did there.
+  // The black pairs close each row of a cell but fill the first rows of column 8. Later
+  // rows end in column 8 and the next begins in column 0 in the same bin, at a moment
+  // store address one bit away, while column 8 holds fewer flat pairs than column 0.
+  function automatic void widen_flat_case();
+    logic [63:0] flat_pair;
+    int flat_bin;
+    int black_per_cell;
+    int pixels_before;
+    int column;
+    int position;
+    int kept;
+    bit black;
+
+    flat_pair = pair_mem[0];
+    for (int i = 1; i < pairs_total; i++) begin
+      if (pair_mem[i] !== flat_pair) begin
+        fatal($sformatf("case %s: pair %0d differs from pair 0", case_name, i));
+        return;
+      end
+    end
+    flat_bin = guide_bin(flat_pair[29:0]);
+    if (guide_bin(BLACK_PAIR[29:0]) + 1 >= flat_bin || cell_w >= WIDE_CELL_WIDTH) begin
+      fatal($sformatf("case %s: flat bin %0d and cell width %0d leave no room for black pairs", case_name, flat_bin,
+                      cell_w));
+      return;
+    end
+
+    // sizes and registers
+    black_per_cell = (WIDE_CELL_WIDTH - cell_w) * cell_h;
+    pixels_before = pixels_total;
+    grid_cols = WIDE_COLUMNS;
+    cell_w = WIDE_CELL_WIDTH;
+    fcell_h = WIDE_FCELL_HEIGHT;
+    reg_words[0][4:0] = 5'(grid_cols);
+    reg_words[1][6:0] = 7'(cell_w);
+    reg_words[2][25:16] = 10'(fcell_h);
+    reg_words[4][31:0] = ((32'd1 << 23) + 32'(fcell_h / 2)) / 32'(fcell_h);
+    pair_row = grid_cols * cell_w;
+    pairs_total = pair_row * grid_rows * cell_h;
+    pixel_row = grid_cols * fcell_w;
+    pixels_total = pixel_row * grid_rows * fcell_h;
+    if (pairs_total >= MAX_PAIRS) begin
+      fatal($sformatf("case %s on %0d columns has %0d pairs", case_name, grid_cols, pairs_total));
+      return;
+    end
+
+    // pairs
+    for (int y = 0; y < grid_rows * cell_h; y++) begin
+      for (int x = 0; x < pair_row; x++) begin
+        column = x / cell_w;
+        position = x % cell_w;
+        if (column == WIDE_COLUMNS - 1) black = (y % cell_h) * cell_w + position < black_per_cell;
+        else black = position >= cell_w - black_per_cell / cell_h;
+        pair_mem[y * pair_row + x] = black ? BLACK_PAIR : flat_pair;
+      end
+    end
+
+    // pixels that use only bins from the flat bin up, with their outputs
+    kept = 0;
+    for (int i = 0; i < pixels_before && kept < pixels_total; i++) begin
+      if (guide_bin(pixel_mem[i][29:0]) >= flat_bin) begin
+        pixel_mem[kept] = pixel_mem[i];
+        sliced_mem[kept] = sliced_mem[i];
+        kept++;
+      end
+    end
+    if (kept < pixels_total) begin
+      fatal($sformatf("case %s: %0d pixels at the flat bin or above, %0d needed", case_name, kept, pixels_total));
+      return;
+    end
+    watchdog_cycles += 10 * (64'(6 * pairs_total) + 64'(2 * pixels_total) + 4000);
+  endfunction
+
   // SCENARIOS
   task automatic test_frame();
     reset_both();
@@ -1016,6 +1108,9 @@ module bgu_tb;
       fail($sformatf("flat frame: %0d cycles between two pairs", pair_gap_longest));
     // clocks from the first to the last pair handshake, over the pairs after the first
     figure_flat_pair_clocks = real'(pair_last_cycle - pair_first_cycle) / real'(pairs_total - 1);
+
+    widen_flat_case();
+    run_frame("flat case on nine columns");
   endtask
 
   task automatic test_workload();
@@ -1184,6 +1279,9 @@ module bgu_tb;
     op_read_word(ADDR_IRQ_ENABLE, DONE | ABORTED);
     ahb_run("first transfer after hresetn", 1'b1, 1'b1);
     $display("first transfer after hresetn took %0d wait states", ahb_waits_longest);
+    if (ahb_waits_longest != RELEASE_WAITS)
+      fail($sformatf("first transfer after hresetn took %0d wait states, expected %0d", ahb_waits_longest,
+                     RELEASE_WAITS));
 
     // registers are back at reset while the core goes on
     reset_value_reads();
