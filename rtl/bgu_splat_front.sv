@@ -28,11 +28,12 @@ module bgu_splat_front #(
   output logic [439:0]   update_increment   // bin b in phase 1, bin b + 1 in phase 2
 );
 
-  // A pair is accepted at the end of phase 1 and reaches the store two rounds
-  // later. Each stage register is loaded once a round, in a fixed phase:
+  // A pair is accepted at the end of phase 1 into the pair register and
+  // reaches the store two rounds later. Each stage register is loaded once a
+  // round, in a fixed phase:
   //
   //   cycle  phase  stage
-  //   1      2      luma terms, x * y digit 0
+  //   1      2      frame count, luma terms, x * y digit 0
   //   2      3      luma, x * y digit 1
   //   3      4      guide, x * y digit 2
   //   4      0      x * y digit 3
@@ -44,7 +45,8 @@ module bgu_splat_front #(
   //   10     1      increment of bin b + 1
   //
   // While the store holds, every stage stops for whole rounds, so each stage
-  // keeps its phase.
+  // keeps its phase. The pair ports feed only the pair register and the first
+  // digit, so the frame count waits for cycle 1.
 
   localparam int GUIDE_LAST = 64 * (GUIDE_BINS - 1) - 1;
   localparam logic [13:0] UNIT_PRODUCT = 14'd16352;    // rnd(1023 * 1023, 6)
@@ -74,12 +76,15 @@ module bgu_splat_front #(
     endcase
   endfunction
 
+  logic [4:0]            phase;
   logic                  frozen;
   logic                  advance;
   logic                  seeking;
   logic                  counting;
   logic                  pair_ready;
-  logic                  accept;
+  logic                  pair_taken;
+  logic                  pair_first;
+  logic [59:0]           pair_data;
   logic                  frame_pair;
   logic [5:0]            cell_x;
   logic [3:0]            grid_x;
@@ -93,13 +98,11 @@ module bgu_splat_front #(
   logic                  frame_end;
 
   logic                  input_valid;
-  logic [59:0]           input_data;
   logic [3:0]            input_column;
   logic [3:0]            input_row;
   logic                  input_band_end;
   logic                  input_frame_end;
   logic [5:0][9:0]       channel;
-  logic [5:0][9:0]       next_channel;
   logic [5:0][1:0]       digit;
 
   logic [16:0]           luma_red;
@@ -121,23 +124,52 @@ module bgu_splat_front #(
   logic                  product_frame_end;
   logic [21:0][13:0]     product;
 
-  // ROUND ENABLE
+  // ROUND
+  // The splatter keeps its own copy of the round phase, registered from the
+  // store's, so the store's register does not drive the splatter's selects.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 5'b00001;
+    end else begin
+      phase <= {round_phase[3:0], round_phase[4]};
+    end
+  end
+
   // The store raises its hold at the end of phase 3, so the stages finish the
   // round and stop at the next round boundary.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frozen <= 1'b0;
-    end else if (round_phase[4]) begin
+    end else if (phase[4]) begin
       frozen <= store_hold;
     end
   end
 
   assign advance = !frozen;
 
-  // PAIR COUNTING
+  // PAIR REGISTER
+  // The pair ports arrive late in the cycle, so they go straight into
+  // registers. The data is loaded in every ready slot, taken or not, because
+  // only the taken flag reaches the frame count.
   assign pair_tready = pair_ready & rst_n;
-  assign accept = pair_tvalid & pair_tready;
-  assign frame_pair = accept & (counting | (seeking & pair_tuser));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_taken <= 1'b0;
+    end else begin
+      pair_taken <= pair_tvalid & pair_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_first <= pair_tuser;
+    if (pair_ready) begin
+      pair_data <= pair_tdata;
+    end
+  end
+
+  // PAIR COUNTING
+  assign frame_pair = pair_taken & (counting | (seeking & pair_first));
 
   assign cell_x_last = {1'b0, cell_x} == cfg_cell_w - 7'd1;
   assign grid_x_last = {1'b0, grid_x} == cfg_grid_cols - 5'd1;
@@ -188,7 +220,7 @@ module bgu_splat_front #(
     if (!rst_n) begin
       pair_ready <= 1'b0;
     end else begin
-      pair_ready <= round_phase[0] && advance && !store_hold && (seeking || counting);
+      pair_ready <= phase[0] && advance && !store_hold && (seeking || counting);
     end
   end
 
@@ -196,14 +228,13 @@ module bgu_splat_front #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-    end else if (advance && round_phase[1]) begin
+    end else if (advance && phase[2]) begin
       input_valid <= frame_pair;
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_pair) begin
-      input_data <= pair_tdata;
       input_column <= grid_x;
       input_row <= grid_y;
       input_band_end <= band_end;
@@ -211,11 +242,11 @@ module bgu_splat_front #(
     end
   end
 
-  assign channel = input_data;
+  assign channel = pair_data;
 
   // LUMA AND GUIDE
   always_ff @(posedge clk) begin
-    if (advance && round_phase[2]) begin
+    if (advance && phase[2]) begin
       luma_red <= {1'b0, channel[0], 6'd0} + {4'd0, channel[0], 3'd0} + {5'd0, channel[0], 2'd0} + {7'd0, channel[0]};
       luma_green <= {1'b0, channel[1], 7'd0} + {4'd0, channel[1], 4'd0} + {6'd0, channel[1], 2'd0} + {7'd0, channel[1], 1'b0};
       luma_blue <= {1'b0, channel[2], 4'd0} + {2'd0, channel[2], 3'd0} + {3'd0, channel[2], 2'd0} + {5'd0, channel[2]};
@@ -225,7 +256,7 @@ module bgu_splat_front #(
   assign luma_sum = {1'b0, luma_red} + luma_green + {3'd0, luma_blue} + 18'd128;
 
   always_ff @(posedge clk) begin
-    if (advance && round_phase[3]) begin
+    if (advance && phase[3]) begin
       luma <= luma_sum[17:8];
     end
   end
@@ -234,7 +265,7 @@ module bgu_splat_front #(
   assign guide_raw = guide_sum[12:4];
 
   always_ff @(posedge clk) begin
-    if (advance && round_phase[4]) begin
+    if (advance && phase[4]) begin
       if (guide_raw > 9'(GUIDE_LAST)) begin
         guide_bin <= 3'(GUIDE_LAST >> 6);
         guide_weight <= 6'(GUIDE_LAST);
@@ -251,17 +282,19 @@ module bgu_splat_front #(
   // the last sum reach the rounded product.
 
   // Each digit is registered in the phase before its step, to keep the select
-  // off the adders. The first digit comes from the pair as it is accepted.
-  assign next_channel = frame_pair ? pair_tdata : input_data;
-
+  // off the adders. The first digit is taken from the port in the ready slot,
+  // through a single select like the load enable of the pair register.
   for (genvar c = 0; c < 6; c++) begin : g_digit
+    logic [1:0] later_digit;
+
+    assign later_digit = ({2{phase[2]}} & channel[c][3:2])
+                       | ({2{phase[3]}} & channel[c][5:4])
+                       | ({2{phase[4]}} & channel[c][7:6])
+                       | ({2{phase[0]}} & channel[c][9:8]);
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        digit[c] <= ({2{round_phase[1]}} & next_channel[c][1:0])
-                  | ({2{round_phase[2]}} & channel[c][3:2])
-                  | ({2{round_phase[3]}} & channel[c][5:4])
-                  | ({2{round_phase[4]}} & channel[c][7:6])
-                  | ({2{round_phase[0]}} & channel[c][9:8]);
+        digit[c] <= phase[1] ? pair_tdata[10*c +: 2] : later_digit;
       end
     end
   end
@@ -280,7 +313,7 @@ module bgu_splat_front #(
       assign product[k] = value;
 
       always_ff @(posedge clk) begin
-        if (advance && round_phase[1]) begin
+        if (advance && phase[1]) begin
           value <= scaled[19:6];
         end
       end
@@ -290,18 +323,20 @@ module bgu_splat_front #(
       logic [1:0]  low;
       logic [13:0] value;
 
-      assign partial = (round_phase[2] ? 13'd32 : {2'd0, high})
+      // The rounding offset is loaded into the high part at the end of the
+      // last step, so the phase select stays off the adder.
+      assign partial = {2'd0, high}
                      + ({3'd0, channel[LEFT]} & {13{digit[RIGHT][0]}})
                      + ({2'd0, channel[LEFT], 1'b0} & {13{digit[RIGHT][1]}});
       assign product[k] = value;
 
       always_ff @(posedge clk) begin
         if (advance) begin
-          high <= partial[12:2];
-          if (round_phase[0]) begin
+          high <= phase[1] ? 11'd32 : partial[12:2];
+          if (phase[0]) begin
             low <= partial[1:0];
           end
-          if (round_phase[1]) begin
+          if (phase[1]) begin
             value <= {partial[11:0], low};
           end
         end
@@ -313,13 +348,13 @@ module bgu_splat_front #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-    end else if (advance && round_phase[1]) begin
+    end else if (advance && phase[1]) begin
       product_valid <= input_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && round_phase[1] && input_valid) begin
+    if (advance && phase[1] && input_valid) begin
       product_column <= input_column;
       product_bin <= guide_bin;
       product_row <= input_row;
@@ -332,13 +367,13 @@ module bgu_splat_front #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
-    end else if (round_phase[4]) begin
+    end else if (phase[4]) begin
       update_valid <= product_valid && !store_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (round_phase[4] && product_valid && !store_hold) begin
+    if (phase[4] && product_valid && !store_hold) begin
       update_column <= product_column;
       update_bin <= product_bin;
       update_row <= product_row;
@@ -350,12 +385,13 @@ module bgu_splat_front #(
   // WEIGHTED INCREMENTS
   // w * p is formed two bits of w a cycle, least significant first, and the
   // bits shifted out of each step are final. Bin b then takes 64 p - w p and
-  // bin b + 1 takes w p.
+  // bin b + 1 takes w p. The high part is cleared at the end of phase 1,
+  // after its last use, so the first step needs no select on the adder.
   always_ff @(posedge clk) begin
     if (advance) begin
-      weight_digit <= ({2{round_phase[1]}} & guide_weight[1:0])
-                    | ({2{round_phase[2]}} & guide_weight[3:2])
-                    | ({2{round_phase[3]}} & guide_weight[5:4]);
+      weight_digit <= ({2{phase[1]}} & guide_weight[1:0])
+                    | ({2{phase[2]}} & guide_weight[3:2])
+                    | ({2{phase[3]}} & guide_weight[5:4]);
     end
   end
 
@@ -366,21 +402,24 @@ module bgu_splat_front #(
     logic [19:0] weighted;
     logic [19:0] increment;
 
-    assign step = ({2'd0, weighted_high[15:2]} & {16{!round_phase[2]}})
+    assign step = {2'd0, weighted_high[15:2]}
                 + ({2'd0, product[k]} & {16{weight_digit[0]}})
                 + ({1'b0, product[k], 1'b0} & {16{weight_digit[1]}});
     assign weighted = {weighted_high, weighted_low};
     assign update_increment[20*k +: 20] = increment;
 
     always_ff @(posedge clk) begin
-      if (advance && (round_phase[2] || round_phase[3] || round_phase[4])) begin
+      if (advance && phase[1]) begin
+        weighted_high <= 16'd0;
+      end
+      if (advance && (phase[2] || phase[3] || phase[4])) begin
         weighted_high <= step;
         weighted_low <= {weighted_high[1:0], weighted_low[3:2]};
       end
-      if (update_valid && round_phase[0]) begin
+      if (update_valid && phase[0]) begin
         increment <= {product[k], 6'd0} - weighted;
       end
-      if (update_valid && round_phase[1]) begin
+      if (update_valid && phase[1]) begin
         increment <= weighted;
       end
     end
