@@ -17,10 +17,14 @@ module bgu_out_fifo #(
 
   logic [WIDTH-1:0]         entry [DEPTH];
   logic [POINTER_BITS-1:0]  write_pointer;
-  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [DEPTH-1:0]         read_slot;          // one-hot read pointer
+  logic [WIDTH-1:0]         slot_data;
   logic                     pending;
-  logic                     head_load;
   logic                     head_fill;
+  logic                     stall_fill;
+  logic                     stall_valid;
+  logic                     advance;
+  logic                     valid_next;
 
   // TAIL
   // Every pipeline output is written, whatever the east port does, so the
@@ -46,37 +50,48 @@ module bgu_out_fifo #(
   // HEAD
   // With nothing pending, the entry written in this cycle passes straight
   // into the head register and its slot is skipped.
-  assign pending = read_pointer != write_pointer;
-  assign head_load = !read_valid | read_ready;
+  assign pending = !read_slot[write_pointer];
   assign head_fill = pending | write_valid;
   assign read_taken = read_valid & read_ready;
 
+  // read_ready arrives late, so it only selects between outcomes that are
+  // already settled for a taken and a held head.
+  assign stall_fill = !read_valid & head_fill;
+  assign stall_valid = read_valid | head_fill;
+  assign advance = read_ready ? head_fill : stall_fill;
+  assign valid_next = read_ready ? head_fill : stall_valid;
+
+  // The read pointer is a one-hot ring, so that advance is the last select
+  // before each of its flip-flops and no increment follows it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-    end else if (head_load & head_fill) begin
-      if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
-        read_pointer <= '0;
-      end else begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_slot <= DEPTH'(1);
+    end else if (advance) begin
+      read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    slot_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_data = slot_data | (entry[i] & {WIDTH{read_slot[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else if (head_load) begin
-      read_valid <= head_fill;
+    end else begin
+      read_valid <= valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (head_load & head_fill) begin
+    end else if (advance) begin
       if (pending) begin
-        read_data <= entry[read_pointer];
+        read_data <= slot_data;
       end else begin
         read_data <= write_data;
       end

@@ -15,7 +15,7 @@ module bgu_slice_columns #(
 
   // SHIFT AND SELECTION
   input  logic                   shift,
-  input  logic [2:0]             bin,
+  input  logic [2:0][3:0][2:0]   bin,            // copies per channel and coefficient
   output logic [2:0][3:0][12:0]  left_base,      // C[b] of the left set
   output logic [2:0][3:0][13:0]  left_step,      // C[b + 1] - C[b]
   output logic [2:0][3:0][12:0]  right_base,
@@ -168,10 +168,10 @@ module bgu_slice_columns #(
       logic [12:0]        right_base_value;
       logic [13:0]        right_step_value;
 
-      assign left_low = left_set[4 * bin + k];
-      assign left_high = left_set[4 * bin + 4 + k];
-      assign right_low = right_set[4 * bin + k];
-      assign right_high = right_set[4 * bin + 4 + k];
+      assign left_low = left_set[4 * bin[c][k] + k];
+      assign left_high = left_set[4 * bin[c][k] + 4 + k];
+      assign right_low = right_set[4 * bin[c][k] + k];
+      assign right_high = right_set[4 * bin[c][k] + 4 + k];
 
       always_ff @(posedge clk) begin
         left_base_value <= left_low;

@@ -2,10 +2,10 @@
 module bgu_slice_guide #(
   parameter int GUIDE_BINS = 8
 ) (
-  input  logic        clk,
-  input  logic [29:0] pixel,      // {b, g, r}
-  output logic [2:0]  bin,
-  output logic [5:0]  weight
+  input  logic                 clk,
+  input  logic [29:0]          pixel,    // {b, g, r}
+  output logic [2:0][3:0][2:0] bin,      // a copy per channel and coefficient
+  output logic [5:0]           weight
 );
 
   localparam int GUIDE_LAST = 64 * (GUIDE_BINS - 1) - 1;
@@ -35,8 +35,23 @@ module bgu_slice_guide #(
   assign guide = (guide_raw > 9'(GUIDE_LAST)) ? 9'(GUIDE_LAST) : guide_raw;
 
   always_ff @(posedge clk) begin
-    bin <= guide[8:6];
     weight <= guide[5:0];
+  end
+
+  // The bin selects every column-set read, so its register is copied per
+  // channel and coefficient to keep each copy near a hundred loads. keep
+  // stops synthesis from merging the copies back into one.
+  for (genvar c = 0; c < 3; c++) begin : channel
+    for (genvar k = 0; k < 4; k++) begin : coefficient
+      logic [2:0] bin_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        bin_copy <= guide[8:6];
+      end
+
+      assign bin[c][k] = bin_copy;
+    end
   end
 
 endmodule

@@ -5,23 +5,15 @@ module bgu_slice_interp (
   input  logic [2:0][3:0][13:0]  left_step,   // C[b + 1] - C[b]
   input  logic [2:0][3:0][12:0]  right_base,
   input  logic [2:0][3:0][13:0]  right_step,
-  input  logic [5:0]             weight,      // w, guide weight of bin b + 1
+  input  logic [5:0]             weight,      // w of bin b + 1, a cycle ahead of the bases
   input  logic [8:0]             position,    // ax, 256 is the right set alone
   output logic [2:0][3:0][12:0]  model
 );
 
-  logic signed [3:0]  weight_fine;
-  logic signed [3:0]  weight_coarse;
   logic [2:0][8:0]    position_delay;
   logic signed [4:0]  position_fine;
   logic signed [4:0]  position_coarse;
   logic               position_full;
-
-  // Each product of a weight and a step is split by the bits of the weight
-  // into a fine and a coarse part, registered, and added to the base in the
-  // next cycle, because a full multiply and add does not fit one cycle.
-  assign weight_fine = {1'b0, weight[2:0]};
-  assign weight_coarse = {1'b0, weight[5:3]};
 
   // A position of 256 has its low eight bits clear, so its coarse part is the
   // step times 16 and needs no fifth partial-product row.
@@ -36,6 +28,9 @@ module bgu_slice_interp (
 
   for (genvar c = 0; c < 3; c++) begin : channel
     for (genvar k = 0; k < 4; k++) begin : coefficient
+      logic [5:0]         weight_copy;
+      logic signed [3:0]  weight_fine;
+      logic signed [3:0]  weight_coarse;
       logic signed [12:0] left_low;
       logic signed [13:0] left_difference;
       logic signed [12:0] right_low;
@@ -57,6 +52,22 @@ module bgu_slice_interp (
       logic signed [17:0] column_coarse;
       logic signed [21:0] column_total;
       logic signed [12:0] column_model;
+
+      // GUIDE WEIGHT
+      // The weight register is copied per channel and coefficient, because
+      // one register would drive every guide product. keep stops synthesis
+      // from merging the copies back into one.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        weight_copy <= weight;
+      end
+
+      // Each product of a weight and a step is split by the bits of the
+      // weight into a fine and a coarse part, registered, and added to the
+      // base in the next cycle, because a full multiply and add does not fit
+      // one cycle.
+      assign weight_fine = {1'b0, weight_copy[2:0]};
+      assign weight_coarse = {1'b0, weight_copy[5:3]};
 
       assign left_low = left_base[c][k];
       assign left_difference = left_step[c][k];

@@ -71,6 +71,7 @@ module bgu_slicer #(
   logic [3:0]                    last_column;
   logic [3:0]                    last_row;
   logic [9:0]                    last_pixel;
+  logic [9:0]                    second_last_pixel;
   logic [9:0]                    last_line;
   logic signed [11:0]            x_origin;
   logic signed [11:0]            x_period;
@@ -78,7 +79,9 @@ module bgu_slicer #(
   logic signed [11:0]            y_period;
 
   logic                          ready;
-  logic                          accept;
+  logic                          input_valid;
+  logic [29:0]                   input_data;
+  logic                          input_user;
   logic                          counted;
   logic                          started;
   logic [9:0]                    cell_pixel;
@@ -87,6 +90,8 @@ module bgu_slicer #(
   logic [3:0]                    cell_row;
   logic                          row_end;
   logic                          frame_end;
+  logic                          frame_second_last;
+  logic                          final_offer;
 
   region_t                       x_region;
   logic signed [11:0]            x_distance;
@@ -135,9 +140,8 @@ module bgu_slicer #(
   logic                          read_bottom;
   logic                          load_busy;
 
-  logic [2:0]                    guide_bin;
+  logic [2:0][3:0][2:0]          guide_bin;
   logic [5:0]                    guide_weight;
-  logic [5:0]                    weight_s3;
   logic [2:0][3:0][12:0]         left_base;
   logic [2:0][3:0][13:0]         left_step;
   logic [2:0][3:0][12:0]         right_base;
@@ -149,15 +153,18 @@ module bgu_slicer #(
   logic [32:0]                   head_data;
   logic                          head_frame_end;
   logic                          taken;
+  logic                          taken_late;
   logic [4:0]                    held;
   logic [4:0]                    held_with_new;
-  logic [4:0]                    held_after_take;
+  logic [4:0]                    held_now;
+  logic [4:0]                    held_bound;
   logic                          done;
 
   // CONFIGURATION
   assign last_column = 4'(cfg_grid_cols - 5'd1);
   assign last_row = cfg_grid_rows - 4'd1;
   assign last_pixel = cfg_fcell_w - 10'd1;
+  assign second_last_pixel = cfg_fcell_w - 10'd2;
   assign last_line = cfg_fcell_h - 10'd1;
   assign x_origin = 12'sd1 - signed'({2'b00, cfg_fcell_w});
   assign x_period = signed'({1'b0, cfg_fcell_w, 1'b0});
@@ -193,7 +200,7 @@ module bgu_slicer #(
         end
       end
       DRAIN: begin
-        if (taken & head_frame_end) begin
+        if (done) begin
           phase_next = IDLE;
         end
       end
@@ -216,12 +223,35 @@ module bgu_slicer #(
   assign column_shift = (phase == FIRST_SHIFT) | (phase == SECOND_SHIFT) | shift_s1;
 
   // PIXEL INPUT
+  // The port drives the input register alone, because pixel_* arrive late in
+  // the cycle. The discard, the counters and the held count all work from the
+  // registered copy one cycle later.
   assign pixel_tready = ready & rst_n;
-  assign accept = pixel_tvalid & ready;
-  assign counted = accept & (started | pixel_tuser);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= pixel_tvalid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready) begin
+      input_data <= pixel_tdata;
+      input_user <= pixel_tuser;
+    end
+  end
+
+  assign counted = input_valid & (started | input_user);
+
+  // PIXEL COUNTERS
+  // The counters give the position of the pixel in the input register, or of
+  // the next pixel when that register holds none.
   assign row_end = (cell_pixel == last_pixel) & (cell_column == last_column);
   assign frame_end = row_end & (cell_line == last_line) & (cell_row == last_row);
+  assign frame_second_last = (cell_pixel == second_last_pixel) & (cell_column == last_column) &
+                             (cell_line == last_line) & (cell_row == last_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,10 +346,10 @@ module bgu_slicer #(
     end
   end
 
-  // INPUT REGISTER
+  // FIRST STAGE
   always_ff @(posedge clk) begin
     if (counted) begin
-      pixel_s0 <= pixel_tdata;
+      pixel_s0 <= input_data;
       position_s0 <= x_position;
     end
   end
@@ -354,7 +384,6 @@ module bgu_slicer #(
     pixel_delay[8:2] <= pixel_delay[7:1];
     position_delay[1] <= position_s0;
     position_delay[3:2] <= position_delay[2:1];
-    weight_s3 <= guide_weight;
   end
 
   // ROW POSITION OF THE LOADS
@@ -497,7 +526,7 @@ module bgu_slicer #(
     .left_step     (left_step),
     .right_base    (right_base),
     .right_step    (right_step),
-    .weight        (weight_s3),
+    .weight        (guide_weight),
     .position      (position_delay[3]),
     .model         (model)
   );
@@ -530,19 +559,28 @@ module bgu_slicer #(
   assign head_frame_end = head_data[32];
 
   // HELD PIXELS AND READY
-  // sliced_tready arrives late, so it only selects the held count, and the
-  // ready for the next cycle counts a pixel taken at the east port one cycle
-  // late to keep sliced_tready out of its cone.
+  // Neither port reaches ready. held lags by one cycle, and held_now adds the
+  // pixel in the input register and removes the one taken at the east port
+  // in the cycle before. A pixel offered while ready is high is counted as
+  // accepted, so held_bound never falls short of the pixels held in the next
+  // cycle.
   assign held_with_new = held + 5'(counted);
-  assign held_after_take = held_with_new - 5'd1;
+  assign held_now = taken_late ? held_with_new - 5'd1 : held_with_new;
+  assign held_bound = held_now + 5'(ready);
+
+  // The last pixel of the frame may have been accepted whenever it was
+  // offered, so ready drops for a cycle and rises again if it was not.
+  assign final_offer = ready & started & (counted ? frame_second_last : frame_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken_late <= 1'b0;
       held <= '0;
       ready <= 1'b0;
     end else begin
-      held <= taken ? held_after_take : held_with_new;
-      ready <= (phase_next == RUN) & (held_with_new <= 5'(HOLD_LIMIT - 1));
+      taken_late <= taken;
+      held <= held_now;
+      ready <= (phase_next == RUN) & !final_offer & (held_bound <= 5'(HOLD_LIMIT - 1));
     end
   end
 
