@@ -383,9 +383,9 @@ Solver throughput and the smallest band
 The solver gets one read slot per round while pairs flow. A band of ``P``
 pairs gives ``5P`` cycles and ``P`` slots. With every one of the
 ``GX * GUIDE_BINS`` cells touched and ``C`` cycles per solved cell, the solver
-keeps up when ``5P >= GX * GUIDE_BINS * C``. A touched cell takes ``C = 170``
+keeps up when ``5P >= GX * GUIDE_BINS * C``. A touched cell takes ``C = 197``
 cycles, so at ``GX = 16`` the smallest band is
-``ceil(16 * GUIDE_BINS * 170 / 5)`` pairs (4,352 at 8 bins, 3,264 at 6). The
+``ceil(16 * GUIDE_BINS * 197 / 5)`` pairs (5,044 at 8 bins, 3,783 at 6). The
 product target's band holds 57,600 pairs. A shorter band stalls the splatter, which the testbench
 checks with a short-band run.
 

@@ -177,18 +177,18 @@ after the last band's last word is written.
 Solver timing
 -------------
 
-The solver takes 170 cycles for a touched cell and 4 cycles for an untouched
+The solver takes 197 cycles for a touched cell and 4 cycles for an untouched
 one. A touched cell that follows untouched ones can wait up to 4 more cycles
 for its read slot. Each band adds about 8 cycles for the first slot, the
 release and the two cycles after ``band_release`` in which ``band_valid`` is
 not looked at. With every cell touched and ``GX = 16``, the solver keeps up
 with five clocks per pair when a band holds at least
-``ceil(16 * GUIDE_BINS * 170 / 5)`` pairs: 4,352 at 8 bins and 3,264 at 6.
+``ceil(16 * GUIDE_BINS * 197 / 5)`` pairs: 5,044 at 8 bins and 3,783 at 6.
 The product target's band holds 57,600 pairs. ``bgu_recip`` returns its result
-8 cycles after ``start``.
+10 cycles after ``start``.
 
 The solver uses one 32 x 32 signed multiplier (radix-4 Booth rows and a
-carry-save tree) for every step. A result can feed the next step 6 cycles
+carry-save tree) for every step. A result can feed the next step 8 cycles
 after issue.
 
 Slicer

@@ -22,17 +22,17 @@ module bgu_recip (
   localparam logic [4095:0] SEED = seed_table();
 
   // STAGE VALIDS
-  logic [7:0] stage_valid;
+  logic [9:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:0], start};
+      stage_valid <= {stage_valid[8:0], start};
     end
   end
 
-  assign done = stage_valid[7];
+  assign done = stage_valid[9];
 
   // CAPTURE
   logic [30:0] operand;
@@ -71,18 +71,21 @@ module bgu_recip (
 
   // MANTISSA
   // A carry out of the rounding gives m = 2^24, whose index bits are zero
-  // like those of the 2^23 that replaces it.
+  // like those of the 2^23 that replaces it. The carry is taken from the
+  // all-ones test rather than the increment to keep it off the exponent path.
   logic [24:0] rounded;
+  logic        round_over;
   logic [23:0] mantissa;
   logic [7:0]  mantissa_index;
   logic [4:0]  mantissa_exponent;
 
   assign rounded = {1'b0, aligned[30:7]} + 25'(aligned[6]);
+  assign round_over = &aligned[30:6];
 
   always_ff @(posedge clk) begin
-    mantissa <= rounded[24] ? 24'h80_0000 : rounded[23:0];
+    mantissa <= round_over ? 24'h80_0000 : rounded[23:0];
     mantissa_index <= rounded[22:15];
-    mantissa_exponent <= aligned_exponent + 5'(rounded[24]);
+    mantissa_exponent <= aligned_exponent + 5'(round_over);
   end
 
   // SEED
@@ -98,8 +101,9 @@ module bgu_recip (
 
   // PRODUCT TREES
   // Both products take the seed as multiplier. Its sixteen AND rows and one
-  // constant row are reduced to two by carry-save adders, and the next stage
-  // adds those. Sums are modulo 2^41.
+  // constant row are reduced to three by carry-save adders ahead of a
+  // register. The next stage takes them to two and adds bits 19:0, and the
+  // stage after adds the high half. Sums are modulo 2^41.
   function automatic logic [81:0] carry_save(input logic [40:0] a, input logic [40:0] b, input logic [40:0] c);
     logic [40:0] sum_bits;
     logic [40:0] carry_bits;
@@ -108,7 +112,7 @@ module bgu_recip (
     return {carry_bits, sum_bits};
   endfunction
 
-  function automatic logic [1:0][40:0] reduce_rows(input logic [23:0] multiplicand, input logic [15:0] multiplier,
+  function automatic logic [2:0][40:0] reduce_rows(input logic [23:0] multiplicand, input logic [15:0] multiplier,
                                                    input logic [40:0] constant);
     logic [16:0][40:0] rows;
     logic [11:0][40:0] level_one;
@@ -116,7 +120,6 @@ module bgu_recip (
     logic [5:0][40:0]  level_three;
     logic [3:0][40:0]  level_four;
     logic [2:0][40:0]  level_five;
-    logic [1:0][40:0]  level_six;
     for (int k = 0; k < 16; k++) begin
       rows[k] = multiplier[k] ? (41'(multiplicand) << k) : 41'd0;
     end
@@ -139,58 +142,96 @@ module bgu_recip (
     end
     {level_five[1], level_five[0]} = carry_save(level_four[0], level_four[1], level_four[2]);
     level_five[2] = level_four[3];
-    {level_six[1], level_six[0]} = carry_save(level_five[0], level_five[1], level_five[2]);
-    return level_six;
+    return level_five;
   endfunction
 
   // NEWTON ERROR
   // The error 2^40 - m * r0 is positive for every mantissa, so its rounded
-  // value is the sum of the inverted product rows and a constant, which are
-  // reduced to two rows ahead of the register.
-  logic [1:0][40:0] error_product;
-  logic [40:0]      error_next [2];
-  logic [40:0]      error_rows [2];
+  // value is the sum of the inverted product rows. Each inverted row stands
+  // for minus the row minus one, so the tree's constant row is
+  // 2^40 - 2^15 - 3, which leaves 2^40 and the rounding half 2^15 after the
+  // inversion.
+  logic [2:0][40:0] error_rows;
   logic [15:0]      error_seed;
   logic [4:0]       error_exponent;
-  logic [40:0]      error_rounded;
-  logic [23:0]      correction;
-  logic [15:0]      correction_seed;
-  logic [4:0]       correction_exponent;
-
-  assign error_product = reduce_rows(seed_mantissa, seed, 41'd0);
-  assign {error_next[1], error_next[0]} = carry_save(~error_product[0], ~error_product[1], 41'h100_0000_8002);
 
   always_ff @(posedge clk) begin
-    error_rows[0] <= error_next[0];
-    error_rows[1] <= error_next[1];
+    error_rows <= reduce_rows(seed_mantissa, seed, 41'h0FF_FFFF_7FFD);
     error_seed <= seed;
     error_exponent <= seed_exponent;
   end
 
-  assign error_rounded = error_rows[0] + error_rows[1];
+  logic [40:0] error_sum;
+  logic [40:0] error_carry;
+  logic [20:0] error_low_next;
+  logic [3:0]  error_low;
+  logic        error_low_carry;
+  logic [20:0] error_high_sum;
+  logic [20:0] error_high_carry;
+  logic [15:0] error_low_seed;
+  logic [4:0]  error_low_exponent;
+
+  assign {error_carry, error_sum} = carry_save(~error_rows[0], ~error_rows[1], ~error_rows[2]);
+  assign error_low_next = 21'(error_sum[19:0]) + 21'(error_carry[19:0]);
 
   always_ff @(posedge clk) begin
-    correction <= error_rounded[39:16];
-    correction_seed <= error_seed;
-    correction_exponent <= error_exponent;
+    error_low <= error_low_next[19:16];
+    error_low_carry <= error_low_next[20];
+    error_high_sum <= error_sum[40:20];
+    error_high_carry <= error_carry[40:20];
+    error_low_seed <= error_seed;
+    error_low_exponent <= error_exponent;
+  end
+
+  logic [20:0] error_high;
+  logic [23:0] correction;
+  logic [15:0] correction_seed;
+  logic [4:0]  correction_exponent;
+
+  assign error_high = error_high_sum + error_high_carry + 21'(error_low_carry);
+
+  always_ff @(posedge clk) begin
+    correction <= {error_high[19:0], error_low};
+    correction_seed <= error_low_seed;
+    correction_exponent <= error_low_exponent;
   end
 
   // REFINED RECIPROCAL
-  logic [1:0][40:0] refined_rows;
+  logic [2:0][40:0] refined_rows;
   logic [4:0]       refined_exponent;
-  logic [40:0]      refined_rounded;
 
   always_ff @(posedge clk) begin
     refined_rows <= reduce_rows(correction, correction_seed, 41'h4000);
     refined_exponent <= correction_exponent;
   end
 
-  assign refined_rounded = refined_rows[0] + refined_rows[1];
+  logic [40:0] refined_sum;
+  logic [40:0] refined_carry;
+  logic [20:0] refined_low_next;
+  logic [4:0]  refined_low;
+  logic        refined_low_carry;
+  logic [20:0] refined_high_sum;
+  logic [20:0] refined_high_carry;
+  logic [4:0]  refined_low_exponent;
+  logic [20:0] refined_high;
+
+  assign {refined_carry, refined_sum} = carry_save(refined_rows[0], refined_rows[1], refined_rows[2]);
+  assign refined_low_next = 21'(refined_sum[19:0]) + 21'(refined_carry[19:0]);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      recip <= refined_rounded[39:15];
-      shift <= refined_exponent;
+    refined_low <= refined_low_next[19:15];
+    refined_low_carry <= refined_low_next[20];
+    refined_high_sum <= refined_sum[40:20];
+    refined_high_carry <= refined_carry[40:20];
+    refined_low_exponent <= refined_exponent;
+  end
+
+  assign refined_high = refined_high_sum + refined_high_carry + 21'(refined_low_carry);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[8]) begin
+      recip <= {refined_high[19:0], refined_low};
+      shift <= refined_low_exponent;
     end
   end
 

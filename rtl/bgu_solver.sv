@@ -203,7 +203,7 @@ module bgu_solver #(
   logic        cell_load;
   logic [31:0] cell_slot [22];
   logic        norm_write;
-  logic [4:0]  norm_write_slot;
+  logic [21:0] norm_write_target;
   logic [31:0] norm_result;
   logic        write_cell;
   logic [4:0]  write_index;
@@ -215,7 +215,7 @@ module bgu_solver #(
     for (int k = 0; k < 22; k++) begin
       if (cell_load) begin
         cell_slot[k] <= cell_data[32 * k +: 32];
-      end else if (norm_write && norm_write_slot == 5'(k)) begin
+      end else if (norm_write && norm_write_target[k]) begin
         cell_slot[k] <= norm_result;
       end else if (write_cell && write_index == 5'(k)) begin
         cell_slot[k] <= write_value;
@@ -238,10 +238,13 @@ module bgu_solver #(
     return excess;
   endfunction
 
-  logic [2:0]  regularize_step;
+  logic [4:0]  regularize_step;
   logic [32:0] floor_sum;
   logic [20:0] floor_term;
+  logic [17:0] lambda_low;
   logic [32:0] lambda_sum;
+  logic [17:0] floor_low;
+  logic [15:0] floor_high;
   logic [3:0]  lambda_shift;
   logic [3:0]  floor_shift;
   logic [3:0]  larger_shift;
@@ -249,116 +252,179 @@ module bgu_solver #(
   logic [3:0]  norm_shift;
   logic [12:0] norm_half;
   logic [24:0] bias_diagonal;
-  logic [12:0] bias_other;
 
   always_ff @(posedge datapath_clk) begin
     if (clear) begin
       regularize_step <= '0;
     end else begin
-      regularize_step <= {regularize_step[1:0], cell_load};
+      regularize_step <= {regularize_step[3:0], cell_load};
     end
   end
 
   // rnd(M[9], 12) + 1 folded into one add
   assign floor_sum = {1'b0, cell_slot[9]} + 33'd6144;
+  assign floor_high = 16'(cell_slot[9][31:17]) + 16'(floor_term[20:17]) + 16'(floor_low[17]);
   assign larger_shift = (floor_shift > lambda_shift) ? floor_shift : lambda_shift;
-  assign norm_half = (larger_shift == 4'd0) ? 13'd0 : (13'd1 << (larger_shift - 4'd1));
 
+  // Both sums with M[9] are split at bit 17 over two steps.
   always_ff @(posedge datapath_clk) begin
     if (regularize_step[0]) begin
       floor_term <= floor_sum[32:12];
-      lambda_sum <= {1'b0, cell_slot[9]} + 33'(cfg_lambda);
+      lambda_low <= 18'(cell_slot[9][16:0]) + 18'(cfg_lambda[16:0]);
     end
     if (regularize_step[1]) begin
+      lambda_sum[32:17] <= 16'(cell_slot[9][31:17]) + 16'(cfg_lambda[23:17]) + 16'(lambda_low[17]);
+      lambda_sum[16:0] <= lambda_low[16:0];
+      floor_low <= 18'(cell_slot[9][16:0]) + 18'(floor_term[16:0]);
       regular <= (24'(floor_term) > cfg_lambda) ? 24'(floor_term) : cfg_lambda;
-      lambda_shift <= excess_bits(lambda_sum);
-      floor_shift <= excess_bits({1'b0, cell_slot[9]} + 33'(floor_term));
     end
     if (regularize_step[2]) begin
+      lambda_shift <= excess_bits(lambda_sum);
+      floor_shift <= excess_bits({floor_high[15:0], floor_low[16:0]});
+    end
+    if (regularize_step[3]) begin
       norm_shift <= larger_shift;
+      norm_half <= (larger_shift == 4'd0) ? 13'd0 : (13'd1 << (larger_shift - 4'd1));
+    end
+    if (regularize_step[4]) begin
       bias_diagonal <= 25'(regular) + 25'(norm_half);
-      bias_other <= norm_half;
     end
   end
 
   // NORMALIZATION
   // Entries go in the order the factorization needs them: column j of A
-  // from the diagonal down, then row j of the three right-hand sides.
-  logic        norm_reading;
-  logic [1:0]  norm_column;
-  logic [2:0]  norm_position;
-  logic [4:0]  norm_read_slot;
-  logic        norm_group_end;
-  logic        norm_first;
+  // from the diagonal down, then row j of the three right-hand sides. A
+  // one-hot register walks that order and each entry carries a one-hot
+  // target down the pipe, so no stage decodes a slot number ahead of the
+  // 22-way select or the write enables.
+  function automatic logic [21:0][4:0] read_order();
+    logic [21:0][4:0] order;
+    int position;
+    position = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 7 - j; p++) begin
+        if (p < 4 - j) begin
+          order[position] = moment_index(2'(j + p), 2'(j));
+        end else begin
+          order[position] = rhs_index(2'(j), 2'(p - 4 + j));
+        end
+        position++;
+      end
+    end
+    return order;
+  endfunction
+
+  localparam logic [21:0][4:0] READ_ORDER = read_order();
+
+  function automatic logic [21:0] order_mask(input bit diagonal);
+    logic [21:0] mask;
+    int position;
+    mask = '0;
+    position = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int p = 0; p < 7 - j; p++) begin
+        if (diagonal) begin
+          mask[position] = is_diagonal(READ_ORDER[position]);
+        end else begin
+          mask[position] = p == 6 - j;
+        end
+        position++;
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [21:0] DIAGONAL_READS = order_mask(1'b1);
+  localparam logic [21:0] GROUP_END_READS = order_mask(1'b0);
+
+  logic [21:0] norm_pick;
+  logic [31:0] norm_read;
+  logic [21:0] norm_read_target;
   logic [31:0] norm_raw;
   logic        norm_raw_valid;
   logic        norm_raw_diagonal;
-  logic [4:0]  norm_raw_slot;
+  logic [21:0] norm_raw_target;
   logic        norm_raw_first;
   logic        norm_raw_group_end;
+  logic [24:0] norm_bias;
+  logic [18:0] norm_low;
+  logic [13:0] norm_low_raw;
+  logic [6:0]  norm_low_bias;
+  logic        norm_low_valid;
+  logic [21:0] norm_low_target;
+  logic        norm_low_first;
+  logic        norm_low_group_end;
   logic [34:0] norm_biased;
   logic        norm_biased_valid;
+  logic [21:0] norm_biased_target;
   logic        norm_biased_first;
   logic        norm_biased_group_end;
   logic [34:0] norm_rounded;
+  logic        norm_first;
+  logic        norm_group_end;
   logic [2:0]  normalized_groups;
 
   always_comb begin
-    if (norm_position < 3'd4 - 3'(norm_column)) begin
-      norm_read_slot = moment_index(norm_column + 2'(norm_position), norm_column);
-    end else begin
-      norm_read_slot = rhs_index(norm_column, 2'(norm_position - (3'd4 - 3'(norm_column))));
+    norm_read = '0;
+    norm_read_target = '0;
+    for (int p = 0; p < 22; p++) begin
+      norm_read = norm_read | (cell_slot[READ_ORDER[p]] & {32{norm_pick[p]}});
+      norm_read_target[READ_ORDER[p]] = norm_pick[p];
     end
   end
 
-  assign norm_group_end = norm_position == 3'd6 - 3'(norm_column);
-  assign norm_first = norm_column == 2'd0 && norm_position == 3'd0;
-
   always_ff @(posedge datapath_clk) begin
     if (clear) begin
-      norm_reading <= 1'b0;
+      norm_pick <= '0;
       norm_raw_valid <= 1'b0;
+      norm_low_valid <= 1'b0;
       norm_biased_valid <= 1'b0;
+      norm_write <= 1'b0;
       normalized_groups <= '0;
     end else begin
-      norm_raw_valid <= norm_reading;
-      norm_biased_valid <= norm_raw_valid;
+      norm_pick <= {norm_pick[20:0], regularize_step[3]};
+      norm_raw_valid <= norm_pick != '0;
+      norm_low_valid <= norm_raw_valid;
+      norm_biased_valid <= norm_low_valid;
+      norm_write <= norm_biased_valid;
       if (regularize_step[1]) begin
-        norm_reading <= 1'b1;
         normalized_groups <= '0;
-      end else if (norm_reading && norm_group_end && norm_column == 2'd3) begin
-        norm_reading <= 1'b0;
-      end
-      if (norm_biased_valid && norm_biased_group_end) begin
+      end else if (norm_write && norm_group_end) begin
         normalized_groups <= normalized_groups + 3'd1;
       end
     end
   end
 
+  // Read, bias in two halves split at bit 18, then shift and saturate
+  assign norm_bias = norm_raw_diagonal ? bias_diagonal : 25'(norm_half);
+
   always_ff @(posedge datapath_clk) begin
-    if (regularize_step[1]) begin
-      norm_column <= '0;
-      norm_position <= '0;
-    end else if (norm_group_end) begin
-      norm_column <= norm_column + 2'd1;
-      norm_position <= '0;
-    end else begin
-      norm_position <= norm_position + 3'd1;
-    end
-    norm_raw <= cell_slot[norm_read_slot];
-    norm_raw_diagonal <= is_diagonal(norm_read_slot);
-    norm_raw_slot <= norm_read_slot;
-    norm_raw_first <= norm_first;
-    norm_raw_group_end <= norm_group_end;
-    norm_biased <= 35'(norm_raw) + (norm_raw_diagonal ? 35'(bias_diagonal) : 35'(bias_other));
-    norm_write_slot <= norm_raw_slot;
-    norm_biased_first <= norm_raw_first;
-    norm_biased_group_end <= norm_raw_group_end;
+    norm_raw <= norm_read;
+    norm_raw_diagonal <= (norm_pick & DIAGONAL_READS) != '0;
+    norm_raw_target <= norm_read_target;
+    norm_raw_first <= norm_pick[0];
+    norm_raw_group_end <= (norm_pick & GROUP_END_READS) != '0;
+
+    norm_low <= 19'(norm_raw[17:0]) + 19'(norm_bias[17:0]);
+    norm_low_raw <= norm_raw[31:18];
+    norm_low_bias <= norm_bias[24:18];
+    norm_low_target <= norm_raw_target;
+    norm_low_first <= norm_raw_first;
+    norm_low_group_end <= norm_raw_group_end;
+
+    norm_biased[34:18] <= 17'(norm_low_raw) + 17'(norm_low_bias) + 17'(norm_low[18]);
+    norm_biased[17:0] <= norm_low[17:0];
+    norm_biased_target <= norm_low_target;
+    norm_biased_first <= norm_low_first;
+    norm_biased_group_end <= norm_low_group_end;
+
+    norm_result <= (norm_rounded[34:21] != '0) ? 32'h7FFF_FFFF : {1'b0, norm_rounded[20:0], 10'd0};
+    norm_write_target <= norm_biased_target;
+    norm_first <= norm_biased_first;
+    norm_group_end <= norm_biased_group_end;
   end
 
   assign norm_rounded = norm_biased >> norm_shift;
-  assign norm_result = (norm_rounded[34:21] != '0) ? 32'h7FFF_FFFF : {1'b0, norm_rounded[20:0], 10'd0};
-  assign norm_write = norm_biased_valid;
 
   // SEQUENCER
   // Step REDUCE j forms D[j], U[i][j] and Z[c][j], and SCALE j multiplies
@@ -589,8 +655,10 @@ module bgu_solver #(
   logic issue_valid;
   logic operand_valid;
   logic partial_valid;
+  logic product_low_valid;
   logic product_valid;
   logic shifted_valid;
+  logic sum_low_valid;
   logic result_valid;
 
   always_ff @(posedge datapath_clk) begin
@@ -598,20 +666,25 @@ module bgu_solver #(
       issue_valid <= 1'b0;
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
+      product_low_valid <= 1'b0;
       product_valid <= 1'b0;
       shifted_valid <= 1'b0;
+      sum_low_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       issue_valid <= issue_fire;
       operand_valid <= issue_valid;
       partial_valid <= operand_valid;
-      product_valid <= partial_valid;
+      product_low_valid <= partial_valid;
+      product_valid <= product_low_valid;
       shifted_valid <= product_valid;
-      result_valid <= shifted_valid;
+      sum_low_valid <= shifted_valid;
+      result_valid <= sum_low_valid;
     end
   end
 
-  assign pipeline_quiet = !(issue_valid || operand_valid || partial_valid || product_valid || shifted_valid);
+  assign pipeline_quiet = !(issue_valid || operand_valid || partial_valid || product_low_valid || product_valid ||
+                            shifted_valid || sum_low_valid);
 
   // ISSUE REGISTER
   logic [3:0] issue_a_select;
@@ -733,7 +806,6 @@ module bgu_solver #(
   logic [63:0] level_three [6];
   logic [63:0] level_four [4];
   logic [63:0] level_five [3];
-  logic [63:0] level_six [2];
 
   assign multiple_one = {{2{operand_a[31]}}, operand_a};
   assign multiple_two = {operand_a[31], operand_a, 1'b0};
@@ -750,8 +822,8 @@ module bgu_solver #(
   end
 
   // MULTIPLIER TREE
-  // Seventeen rows are reduced to two by carry-save adders before the
-  // register, and the next stage adds them.
+  // Seventeen rows are reduced to three by carry-save adders before the
+  // register. The next stage takes them to two and adds the low half.
   always_comb begin
     for (int g = 0; g < 5; g++) begin
       {level_one[2 * g + 1], level_one[2 * g]} = carry_save(booth_row[3 * g], booth_row[3 * g + 1], booth_row[3 * g + 2]);
@@ -771,10 +843,9 @@ module bgu_solver #(
     end
     {level_five[1], level_five[0]} = carry_save(level_four[0], level_four[1], level_four[2]);
     level_five[2] = level_four[3];
-    {level_six[1], level_six[0]} = carry_save(level_five[0], level_five[1], level_five[2]);
   end
 
-  logic [63:0] partial [2];
+  logic [63:0] partial [3];
   logic [4:0]  partial_shift;
   logic        partial_first;
   logic        partial_last;
@@ -783,8 +854,9 @@ module bgu_solver #(
   logic        partial_pivot;
 
   always_ff @(posedge datapath_clk) begin
-    partial[0] <= level_six[0];
-    partial[1] <= level_six[1];
+    partial[0] <= level_five[0];
+    partial[1] <= level_five[1];
+    partial[2] <= level_five[2];
     partial_shift <= operand_shift;
     partial_first <= operand_first;
     partial_last <= operand_last;
@@ -794,7 +866,39 @@ module bgu_solver #(
   end
 
   // MULTIPLIER SUM
-  logic [63:0] product_next;
+  // The last carry-save level and the add of bits 31:0 come first, and the
+  // high half takes the carry in the next stage.
+  logic [63:0] final_sum;
+  logic [63:0] final_carry;
+  logic [32:0] low_next;
+  logic [22:0] product_low;
+  logic        product_low_carry;
+  logic [31:0] product_high_sum;
+  logic [31:0] product_high_carry;
+  logic [4:0]  product_low_shift;
+  logic        product_low_first;
+  logic        product_low_last;
+  dest_kind_t  product_low_dest_kind;
+  logic [4:0]  product_low_dest_index;
+  logic        product_low_pivot;
+
+  assign {final_carry, final_sum} = carry_save(partial[0], partial[1], partial[2]);
+  assign low_next = 33'(final_sum[31:0]) + 33'(final_carry[31:0]);
+
+  always_ff @(posedge datapath_clk) begin
+    product_low <= low_next[31:9];
+    product_low_carry <= low_next[32];
+    product_high_sum <= final_sum[63:32];
+    product_high_carry <= final_carry[63:32];
+    product_low_shift <= partial_shift;
+    product_low_first <= partial_first;
+    product_low_last <= partial_last;
+    product_low_dest_kind <= partial_dest_kind;
+    product_low_dest_index <= partial_dest_index;
+    product_low_pivot <= partial_pivot;
+  end
+
+  logic [31:0] product_high;
   logic [54:0] product;
   logic [4:0]  product_shift;
   logic        product_first;
@@ -803,16 +907,16 @@ module bgu_solver #(
   logic [4:0]  product_dest_index;
   logic        product_pivot;
 
-  assign product_next = partial[0] + partial[1];
+  assign product_high = product_high_sum + product_high_carry + 32'(product_low_carry);
 
   always_ff @(posedge datapath_clk) begin
-    product <= product_next[63:9];
-    product_shift <= partial_shift;
-    product_first <= partial_first;
-    product_last <= partial_last;
-    product_dest_kind <= partial_dest_kind;
-    product_dest_index <= partial_dest_index;
-    product_pivot <= partial_pivot;
+    product <= {product_high, product_low};
+    product_shift <= product_low_shift;
+    product_first <= product_low_first;
+    product_last <= product_low_last;
+    product_dest_kind <= product_low_dest_kind;
+    product_dest_index <= product_low_dest_index;
+    product_pivot <= product_low_pivot;
   end
 
   // ROUNDING SHIFT
@@ -840,28 +944,58 @@ module bgu_solver #(
 
   // ACCUMULATE
   // A chain's sum is kept exact in 48 bits, which covers a base and three
-  // products at 2^38 or one reciprocal product at 2^46.
-  logic [47:0] sum_base;
-  logic [47:0] sum_term;
-  logic        sum_carry;
+  // products at 2^38 or one reciprocal product at 2^46. The low 24 bits
+  // accumulate one cycle ahead of the high 24 bits, which take the low
+  // half's carry, so each half closes its own loop in one cycle.
+  logic [23:0] low_base;
+  logic [23:0] low_term;
+  logic        low_carry_in;
+  logic [24:0] low_next_sum;
+  logic [23:0] sum_low;
+  logic        sum_low_carry;
+  logic [23:0] sum_high_term;
+  logic        sum_low_first;
+  logic        sum_low_last;
+  dest_kind_t  sum_low_dest_kind;
+  logic [4:0]  sum_low_dest_index;
+  logic        sum_low_pivot;
+
+  assign low_base = shifted_first ? 24'd0 : sum_low;
+  assign low_term = shifted_first ? shifted[24:1] : ~shifted[24:1];
+  assign low_carry_in = shifted_first ? shifted[0] : !shifted[0];
+  assign low_next_sum = 25'(low_base) + 25'(low_term) + 25'(low_carry_in);
+
+  always_ff @(posedge datapath_clk) begin
+    if (shifted_valid) begin
+      sum_low <= low_next_sum[23:0];
+      sum_low_carry <= low_next_sum[24];
+      sum_high_term <= shifted_first ? shifted[48:25] : ~shifted[48:25];
+      sum_low_first <= shifted_first;
+    end
+    sum_low_last <= shifted_last;
+    sum_low_dest_kind <= shifted_dest_kind;
+    sum_low_dest_index <= shifted_dest_index;
+    sum_low_pivot <= shifted_pivot;
+  end
+
+  logic [23:0] high_base;
   logic [47:0] accumulator;
   logic        result_last;
   dest_kind_t  result_dest_kind;
   logic [4:0]  result_dest_index;
   logic        result_pivot;
 
-  assign sum_base = shifted_first ? 48'd0 : accumulator;
-  assign sum_term = shifted_first ? shifted[48:1] : ~shifted[48:1];
-  assign sum_carry = shifted_first ? shifted[0] : !shifted[0];
+  assign high_base = sum_low_first ? 24'd0 : accumulator[47:24];
 
   always_ff @(posedge datapath_clk) begin
-    if (shifted_valid) begin
-      accumulator <= sum_base + sum_term + 48'(sum_carry);
+    if (sum_low_valid) begin
+      accumulator[47:24] <= high_base + sum_high_term + 24'(sum_low_carry);
+      accumulator[23:0] <= sum_low;
     end
-    result_last <= shifted_last;
-    result_dest_kind <= shifted_dest_kind;
-    result_dest_index <= shifted_dest_index;
-    result_pivot <= shifted_pivot;
+    result_last <= sum_low_last;
+    result_dest_kind <= sum_low_dest_kind;
+    result_dest_index <= sum_low_dest_index;
+    result_pivot <= sum_low_pivot;
   end
 
   // SATURATE AND WRITE BACK
@@ -899,7 +1033,7 @@ module bgu_solver #(
   logic        singular;
 
   assign pivot_write = result_write && result_pivot;
-  assign recip_start = (norm_write && norm_biased_first) || pivot_write;
+  assign recip_start = (norm_write && norm_first) || pivot_write;
   assign recip_divisor = pivot_write ? result_wide : norm_result;
   assign recip_available = recip_ready || recip_done;
 
