@@ -1,0 +1,78 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(CURDIR)
+FLOW_WORK := $(PROJECT_DIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bgu/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bgu/base
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# ORFS
+# The platform overwrites DONT_USE_CELLS from the design configuration, so
+# the list is given on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Through global and detailed placement, then the floorplan, scan and
+# constraint checks that CI holds the placed design to. The placement step
+# itself stops on an unconnected supply or an unconstrained endpoint.
+flow:
+	$(ORFS) place
+	$(MAKE) check-flow-logs check-floorplan
+
+# A constraint that matches nothing leaves an STA warning in some stage's log.
+# grep exits with 1 when nothing matches, and with 2 when it has no log.
+check-flow-logs:
+	@status=0; grep -E 'STA-0(349|351|361|363|366|471|472|473)' $(FLOW_LOGS)/*.log || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-flow-logs: a constraint matches nothing"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "check-flow-logs: no flow logs in $(FLOW_LOGS)"; exit 1; fi; \
+	echo "check-flow-logs: pass"
+
+check-floorplan:
+	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The check must reject a placed database whose last moment macro has moved
+# 2 um off the east edge, and a configuration that lets signals onto M8.
+CHECK_BAD := $(FLOW_WORK)/check-floorplan-fail
+check-floorplan-fail:
+	mkdir -p $(CHECK_BAD)
+	printf '%s\n' \
+	  'read_db $(PLACED_ODB)' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { set moved $$inst } }' \
+	  '$$moved setPlacementStatus PLACED' \
+	  '$$moved setLocation [expr {[[$$moved getBBox] xMin] - 2000}] [[$$moved getBBox] yMin]' \
+	  'write_db $(CHECK_BAD)/moved_macro.odb' > $(CHECK_BAD)/move_macro.tcl
+	openroad -no_init -exit $(CHECK_BAD)/move_macro.tcl
+	! CHECK_ODB=$(CHECK_BAD)/moved_macro.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' \
+	  $(PROJECT_DIR)/flow/config.mk > $(CHECK_BAD)/config.mk
+	! CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(CHECK_BAD)/config.mk \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	@echo "check-floorplan-fail: both bad inputs were rejected"
+
+early:
+	signoff run signoff/bgu.toml -j 6 --early $(PLACED_ODB) --out build/flow/signoff-early
+
+# Layout picture of the placed design, drawn by KLayout from a DEF.
+image:
+	printf '%s\n' 'read_db $(PLACED_ODB)' 'write_def $(FLOW_WORK)/placed.def' > $(FLOW_WORK)/write_def.tcl
+	openroad -no_init -exit $(FLOW_WORK)/write_def.tcl
+	IMAGE_DEF=$(FLOW_WORK)/placed.def IMAGE_FILE=$(FLOW_WORK)/placed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,93 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = bgu
+export DESIGN_NICKNAME = bgu
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PROJECT_DIR
+
+# The source list is read from design.json so that synthesis and simulation
+# compile the same files.
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/bgu_func.sdc
+
+# Threads are pinned because global placement repeats exactly only at a
+# fixed thread count.
+export NUM_CORES = 6
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# LIBRARIES AND CORNERS
+# The first threshold named gives the flip-flops and clock buffers. SLVT is
+# capped at 28% of cells by the specification.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+# The SRAM views are typical only, so the same view stands in both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# DONT_USE_CELLS is also given on make's command line by the project
+# Makefile, because the platform overwrites it here.
+
+# Platform RC, with the clock tree on M5 and resistance for the supply layers.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/setrc.tcl
+
+# SYNTHESIS
+# Gates are mapped once, by the project script's ABC run, and no adder cells
+# are mapped, because the kit's full and half adders are too slow for the
+# core period.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# The core is sized for 53% utilization (standard cells and macros over the
+# core area), from the first synthesis of the whole block (115,645 cells,
+# 13,041 flip-flops). The scan swap is counted with the cells, since the
+# placed netlist carries it.
+#   standard cells    14,718.0 um2 as synthesized
+#   scan swap         13,033 x (0.3645 - 0.2916)          = 950.1 um2
+#   macros            3 x 20.33 x 166.6 + 6 x 16.72 x 84.0 = 18,587.8 um2
+#   core at 53%       (14,718.0 + 950.1 + 18,587.8) / 0.53 = 64,633.8 um2
+# With a margin of 2.16 um on every side and a die of 1.4:1, the core width
+# is 1.4 x (H + 4.32) - 4.32 for a core height H, so H = 214.2 um. H is
+# rounded to 213.84 um (99 x 2.16 um, a whole number of rows and M4 tracks,
+# so that both macro rows have their pins on track), and the width follows
+# as 301.104 um (697 x 0.432 um, whole sites and M5 tracks):
+#   core  301.104 x 213.84 um = 64,388.1 um2, utilization 53.2%
+#   die   305.424 x 218.16 um
+# The margin keeps the edge rails inside the die.
+export DIE_AREA = 0 0 305.424 218.16
+export CORE_AREA = 2.16 2.16 303.264 216.0
+
+# Macros and pins are placed with the floorplan, so the stock macro and pin
+# placers find nothing left to do. Rows stop 2.16 um short of every macro
+# edge.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Signals on M2 to M7. M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The free area is only about 40% filled, so the target density keeps each
+# unit compact instead of spreading it over the whole core.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
+
+# TIMING REPAIR
+# Hold is repaired with 20 ps to spare, which covers the gap between the
+# flow's timing and sign-off's.
+export HOLD_SLACK_MARGIN = 20
