@@ -443,6 +443,51 @@ Clock gates (``bgu_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable
 * one for each slicer column set and one for the solver's datapath, open while
   they load or compute.
 
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle of 305.424 x 218.16 um, and the core lies
+2.16 um inside each edge (301.104 x 213.84 um). It was sized at the first
+synthesis for 53% utilization:
+
+=========================================  ===============
+item                                       area (um2)
+=========================================  ===============
+standard cells as synthesized              14,718.0
+scan swap, 13,033 x (0.3645 - 0.2916)      950.1
+macros, 3 x 20.33 x 166.6 + 6 x 16.72 x 84  18,587.8
+core at 53%                                64,633.8
+=========================================  ===============
+
+The core height is rounded to 99 rows of 2.16 um (213.84 um), so that both
+macro rows have their pins on M4 tracks, and the width follows from the
+aspect ratio as 697 sites (301.104 um). The margin keeps the edge rails
+inside the die.
+
+The data flow sets the macro places:
+
+* The three coefficient macros stand upright at the west edge, flush with the
+  south edge. C0 (mirrored) is flush with the west edge and faces C1 across a
+  20 um pin channel, and C2 (mirrored) stands back to back with C1, so its
+  pins face the slicer.
+* The six moment macros stand flush with the north edge in three mirrored
+  pairs. Each pair faces a 20 um channel that holds its two slices' adders,
+  sum registers and forward muxes. The last macro is flush with the east edge.
+* The solver and the splatter front end lie under the moment row, and the
+  slicer fills the southern part of the core from the coefficient pins east to
+  the output FIFO.
+* Every macro has a 2.16 um halo. Rows beside a macro are cut to match.
+
+Pins are placed by edge: ``pair_*`` north on M7 over the two back-to-back
+joints of the moment row, ``pixel_*`` west on M6 over C0, ``sliced_*`` east
+on M4, and the register bus, interrupt, scan, clocks and resets south on M5.
+Signals route on M2 to M7. M8 and M9 carry power, and the M9 straps are the
+supply pins.
+
+The power grid has M1 and M2 rails, straps on M5 (0.12 um at 4.32 um pitch),
+M6 (0.288 um at 8.64 um), M7 (0.544 um at 17.28 um) and M8 and M9 (1.6 um at
+17.28 um), and M5 straps over each macro, whose supply pins are on M4.
+
 Test
 ----
 
