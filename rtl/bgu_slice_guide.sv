@@ -3,7 +3,8 @@ module bgu_slice_guide #(
   parameter int GUIDE_BINS = 8
 ) (
   input  logic                 clk,
-  input  logic [29:0]          pixel,    // {b, g, r}
+  input  logic                 load,     // pixel is taken into the pipeline
+  input  logic [29:0]          pixel,    // {b, g, r}, a cycle ahead of the first stage
   output logic [2:0][3:0][2:0] bin,      // a copy per channel and coefficient
   output logic [5:0]           weight
 );
@@ -13,6 +14,9 @@ module bgu_slice_guide #(
   logic [9:0]  red;
   logic [9:0]  green;
   logic [9:0]  blue;
+  logic [17:0] red_part;
+  logic [17:0] green_part;
+  logic [17:0] blue_part;
   logic [17:0] luma_sum;
   logic [9:0]  luma;
   logic [12:0] guide_sum;
@@ -23,7 +27,17 @@ module bgu_slice_guide #(
   assign red = pixel[9:0];
   assign green = pixel[19:10];
   assign blue = pixel[29:20];
-  assign luma_sum = 18'd77 * red + 18'd150 * green + 18'd29 * blue + 18'd128;
+  // The three weighted channels are registered in the first stage, beside
+  // the pixel itself, so that no stage holds the whole constant-multiply sum.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      red_part <= 18'd77 * red + 18'd128;
+      green_part <= 18'd150 * green;
+      blue_part <= 18'd29 * blue;
+    end
+  end
+
+  assign luma_sum = red_part + green_part + blue_part;
 
   always_ff @(posedge clk) begin
     luma <= luma_sum[17:8];

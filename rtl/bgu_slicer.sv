@@ -496,7 +496,8 @@ module bgu_slicer #(
     .GUIDE_BINS (GUIDE_BINS)
   ) u_guide (
     .clk    (clk),
-    .pixel  (pixel_s0),
+    .load   (counted),
+    .pixel  (input_data),
     .bin    (guide_bin),
     .weight (guide_weight)
   );

@@ -94,6 +94,10 @@ module bgu_splat_front #(
   logic                  grid_x_last;
   logic                  cell_y_last;
   logic                  grid_y_last;
+  logic [6:0]            cell_x_end;
+  logic [4:0]            grid_x_end;
+  logic [6:0]            cell_y_end;
+  logic [3:0]            grid_y_end;
   logic                  band_end;
   logic                  frame_end;
 
@@ -171,10 +175,21 @@ module bgu_splat_front #(
   // PAIR COUNTING
   assign frame_pair = pair_taken & (counting | (seeking & pair_first));
 
-  assign cell_x_last = {1'b0, cell_x} == cfg_cell_w - 7'd1;
-  assign grid_x_last = {1'b0, grid_x} == cfg_grid_cols - 5'd1;
-  assign cell_y_last = {1'b0, cell_y} == cfg_cell_h - 7'd1;
-  assign grid_y_last = grid_y == cfg_grid_rows - 4'd1;
+  // The last counts are registered when the pass starts, so the counters
+  // compare against flops and not against the configuration minus one.
+  always_ff @(posedge clk) begin
+    if (lowres_start) begin
+      cell_x_end <= cfg_cell_w - 7'd1;
+      grid_x_end <= cfg_grid_cols - 5'd1;
+      cell_y_end <= cfg_cell_h - 7'd1;
+      grid_y_end <= cfg_grid_rows - 4'd1;
+    end
+  end
+
+  assign cell_x_last = {1'b0, cell_x} == cell_x_end;
+  assign grid_x_last = {1'b0, grid_x} == grid_x_end;
+  assign cell_y_last = {1'b0, cell_y} == cell_y_end;
+  assign grid_y_last = grid_y == grid_y_end;
   assign band_end = cell_x_last & grid_x_last & cell_y_last;
   assign frame_end = band_end & grid_y_last;
 
