@@ -267,6 +267,171 @@ def shortband_case():
     return words, pairs, pixels
 
 
+# SOLVER CASES
+
+UNIT = model.rnd(1023 * 1023, 6)  # p(3, 3) of every pair, so M[9] is UNIT times the cell's weight sum
+
+
+GUIDE_LEVELS = {}
+for level in range(1024):
+    GUIDE_LEVELS.setdefault(model.guide(level), []).append(level)
+
+
+def rgb_on_guide(rng, target):
+    """Random colour whose guide bin and weight are exactly target."""
+    while True:
+        level = rng.choice(GUIDE_LEVELS[target])
+        low = 256 * level - 128
+        high = 256 * level + 127
+        red = rng.randint(max(0, -(-(low - 179 * 1023) // 77)), min(1023, high // 77))
+        blue = rng.randint(max(0, -(-(low - 77 * red - 150 * 1023) // 29)), min(1023, (high - 77 * red) // 29))
+        green = max(0, -(-(low - 77 * red - 29 * blue) // 150))
+        if green <= 1023 and model.luma(red, green, blue) == level:
+            return red, green, blue
+
+
+def colour_transform(rng):
+    """Per output channel, weights in 1/256 on each input and on its inverse, and an offset.
+
+    The weights sum to at most one, so the outputs stay in range before the noise.
+    """
+    order = rng.sample(range(3), 3)
+    kind = rng.choice(("swap", "invert", "mix"))
+    table = []
+    for c in range(3):
+        direct = [0, 0, 0]
+        inverse = [0, 0, 0]
+        offset = 0
+        if kind == "swap":
+            direct[order[c]] = 256
+        elif kind == "invert":
+            inverse[order[c]] = 256
+        else:
+            budget = 256
+            for i in rng.sample(range(3), 3):
+                share = rng.randint(0, budget)
+                if rng.randrange(2):
+                    direct[i] += share
+                else:
+                    inverse[i] += share
+                budget -= share
+            offset = rng.randint(0, budget) * 1023 // 256
+        table.append((direct, inverse, offset))
+    return table
+
+
+def apply_transform(rng, table, rgb, noise):
+    out = []
+    for direct, inverse, offset in table:
+        mix = sum(direct[i] * rgb[i] + inverse[i] * (1023 - rgb[i]) for i in range(3))
+        out.append(clamp((mix + 128) // 256 + offset + rng.randint(-noise, noise)))
+    return tuple(out)
+
+
+def lambda_crossing(lam, bits):
+    """Smallest weight sum whose A[3][3] reaches `bits` bits through LAMBDA."""
+    return max(0, -(-((1 << (bits - 1)) - lam) // UNIT))
+
+
+def weight_groups(bin_index, weight_sum):
+    """Guides and pair counts that give bin_index exactly weight_sum.
+
+    Whole pairs sit on the bin with guide weight 0, and the remainder comes from one
+    pair on the bin below, whose other share goes to that bin.
+    """
+    count, remainder = divmod(weight_sum, 64)
+    groups = [((bin_index, 0), count)] if count else []
+    if remainder:
+        groups.append(((bin_index - 1, remainder), 1))
+    return groups
+
+
+def frame_pairs(rng, config, cell_groups, fillers, noise):
+    """Pairs of a frame from each cell's guide groups, with the rest of every cell from fillers."""
+    width, height = pair_size(config)
+    per_cell = config["CW"] * config["CH"]
+    pairs = [None] * (width * height)
+    for cell, groups in enumerate(cell_groups):
+        guides = [guide for guide, count in groups for _ in range(count)]
+        if len(guides) > per_cell:
+            raise ValueError(f"cell {cell} needs {len(guides)} pairs, it has {per_cell}")
+        guides += [rng.choice(fillers) for _ in range(per_cell - len(guides))]
+        rng.shuffle(guides)
+
+        # one transform for each guide bin of the cell
+        transforms = {}
+        row, column = divmod(cell, config["GX"])
+        for index, guide in enumerate(guides):
+            y = row * config["CH"] + index // config["CW"]
+            x = column * config["CW"] + index % config["CW"]
+            table = transforms.setdefault(guide[0], colour_transform(rng))
+            rgb = rgb_on_guide(rng, guide)
+            pairs[y * width + x] = (rgb, apply_transform(rng, table, rgb, noise))
+    return pairs
+
+
+def guide_pixels(rng, config):
+    """Pixels that mostly sit exactly on a bin, so that single cells show in the output."""
+    width, height = pixel_size(config)
+    pixels = []
+    top_bin = model.GUIDE_BINS - 2
+    for _ in range(width * height):
+        pick = rng.randrange(8)
+        if pick <= top_bin:
+            pixels.append(rgb_on_guide(rng, (pick, 0)))
+        elif pick == top_bin + 1:
+            pixels.append(rgb_on_guide(rng, (top_bin, 63)))
+        elif pick == top_bin + 2:
+            pixels.append(rgb_on_guide(rng, (rng.randrange(top_bin + 1), rng.randrange(64))))
+        else:
+            pixels.append(random_rgb(rng))
+    return pixels
+
+
+def weights_case():
+    rng = random.Random(2006)
+
+    # LAMBDA equals the floor of one cell, so neighbouring weight sums fall on either side.
+    boundary = 12000
+    lam = model.rnd(UNIT * boundary, 12) + 1
+    config, words = registers(GX=8, GY=2, CW=16, CH=16, FW=48, FH=8, LAMBDA=lam)
+
+    # Weight sums for bins 1 and 3 of the 16 cells, largest paired with smallest
+    crossings = [lambda_crossing(lam, bits) for bits in range(21, 29)]
+    edges = [boundary - 1, boundary, boundary + 1, 14000, 16000]
+    small = [0, 1, 5, 20, 40, 63]
+    spread = [round(2 ** rng.uniform(6, 13.5)) for _ in range(32 - len(crossings) - len(edges) - len(small))]
+    sums = sorted(crossings + edges + small + spread)
+    cell_groups = []
+    for first, second in zip(sums[:16], reversed(sums[16:])):
+        if rng.randrange(2):
+            first, second = second, first
+        cell_groups.append(weight_groups(1, first) + weight_groups(3, second))
+    rng.shuffle(cell_groups)
+
+    # fillers add weight to bins 0, 2, 4 and 5 only
+    fillers = [(0, 0), (2, 0), (4, 0), (4, 21), (4, 63)]
+    pairs = frame_pairs(rng, config, cell_groups, fillers, 6)
+    return words, pairs, guide_pixels(rng, config)
+
+
+def heavy_case():
+    rng = random.Random(2007)
+    lam = (1 << 24) - 1
+    config, words = registers(GX=2, GY=1, CW=64, CH=64, FW=48, FH=32, LAMBDA=lam)
+
+    # Bin 1 of cell 0 takes A[3][3] to 33 bits. Bins 1 to 4 of cell 1 cross 2^31 down to
+    # 2^28, and bin 2 of cell 0 is touched with weight 0 only.
+    full = -(-lambda_crossing(lam, 33) // 64)
+    crossings = ((1, 32), (2, 31), (3, 30), (4, 29))
+    cell_groups = [
+        [((1, 0), full), ((3, 0), 5), ((4, 63), 1)],
+        [((bin_index, 0), -(-lambda_crossing(lam, bits) // 64)) for bin_index, bits in crossings],
+    ]
+    pairs = frame_pairs(rng, config, cell_groups, [(0, 0), (4, 63)], 6)
+    return words, pairs, guide_pixels(rng, config)
+
+
 CASES = {
     "flat": flat_case,
     "workload": workload_case,
@@ -274,6 +439,8 @@ CASES = {
     "random_b": random_b_case,
     "white": white_case,
     "shortband": shortband_case,
+    "weights": weights_case,
+    "heavy": heavy_case,
 }
 
 

@@ -1,6 +1,7 @@
 import filecmp
 import random
 import shutil
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -207,6 +208,67 @@ def test_dark_flat_cell_without_lower_bound():
     assert 0 < D[-1] < 1 << 20
     table = [model.coefficients(X)] * model.GUIDE_BINS
     assert model.slice_pixel((5, 5, 5), table, table, 0) == (0, 0, 0)
+
+
+def solver_cells(name):
+    words, pairs, _ = cases.CASES[name]()
+    config = model.decode_registers(words)
+    return config["LAMBDA"], list(model.accumulate(config, pairs).values())
+
+
+def test_solver_cases_reach_the_regularization_and_normalization():
+    shifts = set()
+    lambda_shifts = set()
+    winners = set()
+    for name in ("weights", "heavy"):
+        lam, cells = solver_cells(name)
+        for M in cells:
+            floor = model.rnd(M[9], 12) + 1
+            A, _ = model.regularize(M, lam)
+            shift = max(0, A[3][3].bit_length() - 20)
+            shifts.add(shift)
+            if shift > max(0, (M[9] + floor).bit_length() - 20):
+                lambda_shifts.add(shift)
+            if name == "weights":
+                winners.add(lam > floor)
+
+    # every shift, and every nonzero one reached through LAMBDA alone
+    assert shifts == set(range(14))
+    assert lambda_shifts == set(range(1, 14))
+    assert winners == {True, False}
+
+
+def exact_factor(A):
+    """Entries below the diagonal of the unit factor of A = L D L^T, in rationals."""
+    factor = [[Fraction(0)] * 4 for _ in range(4)]
+    pivots = []
+    for j in range(4):
+        pivots.append(A[j][j] - sum(factor[j][k] ** 2 * pivots[k] for k in range(j)))
+        for i in range(j + 1, 4):
+            factor[i][j] = (A[i][j] - sum(factor[i][k] * factor[j][k] * pivots[k] for k in range(j))) / pivots[j]
+    return [factor[i][j] for i in range(4) for j in range(i)]
+
+
+def test_solver_cases_spread_pivots_and_signs():
+    seeds = set()
+    negative_factors = 0
+    negative_gains = 0
+    for name in ("weights", "heavy"):
+        lam, cells = solver_cells(name)
+        for M in cells:
+            A, B = model.regularize(M, lam)
+            X, D = model.solve(A, B)
+            assert X is not None, f"{name}: pivots {D}"
+            for pivot in D:
+                p = pivot.bit_length() - 1
+                mantissa = pivot << (23 - p) if p <= 23 else model.rnd(pivot, p - 23)
+                seeds.add((mantissa >> 15) & 255)
+
+            negative_factors += sum(1 for value in exact_factor(A) if value < 0)
+            negative_gains += sum(1 for row in model.coefficients(X) for gain in row[:3] if gain < 0)
+    assert len(seeds) >= 160
+    assert negative_factors > 0
+    assert negative_gains > 0
 
 
 # COEFFICIENT STORE AND SLICER

@@ -1096,10 +1096,30 @@ module bgu_tb;
     run_frame(case_name);
   endtask
 
+  // Two of the random runs go on with a solver case. Its large cells and its LAMBDA
+  // reach normalization shifts and regularization bounds that the random cases leave out.
+  function automatic string solver_case(input string name);
+    case (name)
+      "random_a": return "weights";
+      "random_b": return "heavy";
+      default: return "";
+    endcase
+  endfunction
+
   // A second frame of the same case shows that nothing of the first one is left over.
   task automatic test_random();
+    string first_case;
     test_frame();
     run_frame({case_name, ", second frame"});
+
+    // a third frame with other registers
+    if (solver_case(case_name) != "") begin
+      first_case = case_name;
+      case_name = solver_case(first_case);
+      load_case();
+      watchdog_cycles += 10 * (64'(6 * pairs_total) + 64'(2 * pixels_total) + 4000);
+      run_frame({case_name, " after ", first_case});
+    end
   endtask
 
   task automatic test_flat();
