@@ -51,20 +51,25 @@ module bgu #(
 
   // RESETS
   logic core_rst_n;
+  logic core_port_rst_n;
   logic fabric_rst_n;
 
-  bgu_reset_sync u_core_reset (
+  bgu_reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_core_reset (
     .clk        (clk),
     .reset_n_in (rst_n),
     .test_mode  (scan_mode),
-    .rst_n      (core_rst_n)
+    .rst_n      (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   bgu_reset_sync u_fabric_reset (
     .clk        (hclk),
     .reset_n_in (hresetn),
     .test_mode  (scan_mode),
-    .rst_n      (fabric_rst_n)
+    .rst_n      (fabric_rst_n),
+    .port_rst_n ()
   );
 
   // REGISTERS AND START HANDSHAKE
@@ -215,6 +220,7 @@ module bgu #(
   ) u_splat (
     .clk              (clk_lowres),
     .rst_n            (core_rst_n),
+    .port_rst_n       (core_port_rst_n),
     .lowres_start     (lowres_start),
     .cfg_grid_cols    (cfg_grid_cols),
     .cfg_grid_rows    (cfg_grid_rows),
@@ -320,6 +326,7 @@ module bgu #(
   ) u_slicer (
     .clk           (clk_slice),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .slice_start   (slice_start),
     .cfg_grid_cols (cfg_grid_cols),
     .cfg_grid_rows (cfg_grid_rows),

@@ -4,6 +4,7 @@ module bgu_slicer #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,   // copy of rst_n for the port gates
   input  logic          slice_start,
   input  logic [4:0]    cfg_grid_cols,
   input  logic [3:0]    cfg_grid_rows,
@@ -226,7 +227,7 @@ module bgu_slicer #(
   // The port drives the input register alone, because pixel_* arrive late in
   // the cycle. The discard, the counters and the held count all work from the
   // registered copy one cycle later.
-  assign pixel_tready = ready & rst_n;
+  assign pixel_tready = ready & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -553,7 +554,7 @@ module bgu_slicer #(
     .read_taken  (taken)
   );
 
-  assign sliced_tvalid = head_valid & rst_n;
+  assign sliced_tvalid = head_valid & port_rst_n;
   assign sliced_tdata = head_data[29:0];
   assign sliced_tuser = head_data[30];
   assign sliced_tlast = head_data[31];

@@ -4,6 +4,7 @@ module bgu_splat_front #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           port_rst_n,    // copy of rst_n for the port gate
   input  logic           lowres_start,
   input  logic [4:0]     cfg_grid_cols,
   input  logic [3:0]     cfg_grid_rows,
@@ -155,7 +156,7 @@ module bgu_splat_front #(
   // The pair ports arrive late in the cycle, so they go straight into
   // registers. The data is loaded in every ready slot, taken or not, because
   // only the taken flag reaches the frame count.
-  assign pair_tready = pair_ready & rst_n;
+  assign pair_tready = pair_ready & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
