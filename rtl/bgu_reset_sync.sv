@@ -12,6 +12,9 @@ module bgu_reset_sync #(
   logic reset_stage1;
   logic reset_stage2;
 
+  // keep here and on the copy below, or synthesis merges the two last
+  // stages into one flop that drives both loads.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       reset_stage1 <= 1'b0;
