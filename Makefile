@@ -14,7 +14,19 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow
+.PHONY: ci test-model function synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow
+
+# CI
+# The model's tests, the function checks of the sign-off tool (lock, design,
+# bench, mutants), then the flow through placement with its own checks and
+# the early sign-off run on the placed database.
+ci: test-model function flow check-floorplan-fail early
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+function:
+	signoff run signoff/bgu.toml -j 6 --only lock,design,bench,mutants --out build/signoff/function
 
 synth:
 	$(ORFS) synth

@@ -28,7 +28,7 @@ passed yet.
        moment row.
      - Floorplan script and the CI floorplan check (positions, orientations,
        inside the core, no overlap); placed layout picture.
-     - Open
+     - Floorplan check passed on the placed database of run R04 (commit 916b582)
    * - 2
      - Pair P updates bins 3 and 4, the next pair Q in the same cell bins 2
        and 3. Q's ``b + 1`` matches P's first slot, whose sum Q's ``b``
@@ -100,7 +100,7 @@ passed yet.
        stitches eight chains by placement.
      - Scan shift simulation through every chain on the final netlist; CI
        floorplan check counting the flip-flops in each chain.
-     - Open
+     - Chains stitched and counted by the floorplan check (R04); scan shift simulation not run yet
    * - 9
      - The kit's macro models OR each write into the old word, so no run can
        be bit-exact.
@@ -116,7 +116,7 @@ passed yet.
      - Column sets, bin-select muxes and guide interpolation sit together next
        to the coefficient pins, so about 600 bits travel east.
      - Global-route congestion map and overflow of the first routed run.
-     - Open
+     - Open: no routed run yet; a scratch global route of an earlier placement finished with no overflow
    * - 11
      - Luma 1023 gave ``t = 448``, so bin ``b + 1`` reached bin 8.
      - Minor
@@ -130,7 +130,7 @@ passed yet.
      - Minor
      - The estimate is raised and the outline is sized at the first synthesis.
      - First synthesis area report and its run record.
-     - Open
+     - Done: record R01 and the floorplan in the specification
    * - 13
      - With the output FIFO empty, ``sliced_tready`` chose between bypass and
        a FIFO write and so enabled 768 storage flip-flops.
@@ -139,7 +139,7 @@ passed yet.
        moves only the read pointer, the count and the output register.
      - Placed and signed-off timing of ``sliced_tready``; run with random
        ready patterns.
-     - Open
+     - Random ready runs passed (commit 0b5596c); after global placement sliced_tready has +21.8 ps (R03C); sign-off timing not run yet
    * - 14
      - 3,600 pairs x 64 x 16,352 exceeds 2^31; a signed accumulator
        overflows.

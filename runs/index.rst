@@ -1,0 +1,36 @@
+Runs
+====
+
+Every run that decided something, with its record. All timing is at the SS
+corner (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal
+clocks, placement parasitics, and the SRAMs' typical-only Liberty views
+derated by 10%, so every slack figure that involves a macro is an estimate.
+No run has reached the clock tree or routing yet, so hold, overflow and DRC
+are not measured (n/r).
+
+=====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
+run    commit    stage       ABC script    WNS (ps)  TNS (ns)  hold    overflow  DRC    cells     area (um2)
+=====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
+R01a   f303317   synthesis   speed, 8 bins n/r       n/r       n/r     n/r       n/r    120,112   33,814
+R01b   f303317   synthesis   speed, 6 bins n/r       n/r       n/r     n/r       n/r    116,172   33,305
+R02a   0b5596c   placement   speed         -201.9    -18.0     n/r     n/r       n/r    115,455   34,952
+R02b   0b5596c   placement   default       -190.8    -23.0     n/r     n/r       n/r    99,819    33,422
+R03A   1878cc3   placement   default       -183.1    -1.33     n/r     n/r       n/r    100,973   33,587
+R03B   1878cc3   placement   speed         -87.8     -1.21     n/r     n/r       n/r    115,950   35,011
+R03C   4681718   placement   default       -67.7     -0.23     n/r     n/r       n/r    101,062   33,598
+R04    916b582   placement   default       -14.5     -0.017    n/r     n/r       n/r    101,079   33,596 
+=====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
+
+Cells are the synthesized count; area is the placed standard-cell and macro
+area that the flow reports after detailed placement (for R01, after
+synthesis). The slicer files of R01 were those committed in 0b5596c.
+
+Records:
+
+* ``r01_first_synthesis.rst``: cell count at eight and six guide bins, and
+  the choice of six.
+* ``r02_first_placement.rst``: first placement, the failing path classes and
+  their RTL fixes.
+* ``r03_placement_after_fixes.rst``: placement after the fixes, the two ABC
+  scripts compared, and the last RTL fixes.
+* ``r04_trial_netlist.rst``: the placed trial netlist with its reports.
