@@ -59,9 +59,12 @@ Open:
   simulation and the four-state Icarus simulation;
 * the cell count is twice the plan's estimate (see `runs/r01_first_synthesis.rst`);
 * a second mutant draw (`--seed 2`) reaches 22 of 30 over all modules, short
-  of the bar; the survivors are listed in the commit history of the testbench
-  and are mostly idle SRAM enables and reciprocal bits below what a
-  coefficient shows;
+  of the bar. Its survivors are idle SRAM enables and write enables, a clock
+  gate's test enable, reciprocal bits below what a coefficient can show, and
+  a few reset and test-mode mutants not analysed yet;
+* commit 8989ba7 keeps the reset synchronizer's two last stages apart (run
+  R04 had the port-gate copy merged back); it passed the bench and the
+  mutants but has not been placed;
 * the CI flow through placement takes about an hour, over the 20-minute aim.
 
 ## Repository
