@@ -52,7 +52,7 @@ the clock tree.
 Checks on the placed database: the floorplan and scan check
 (``scripts/check_floorplan.tcl``) passed, with utilization 52.2% and the
 chains above (16,034 scan flops in ``clk``, 165 in ``hclk``). ``signoff run
---early`` passed lock and placement (taps); its constraint items were still
-running when this record was written, and CI runs it again on the landed
-commit. Not run: clock tree, routing, power analysis, IR drop, sign-off
+--early`` ended SIGNOFF PARTIAL with every item it judges passing: lock 2 of
+2, placement (taps) 2 of 2, exceptions 3 of 3, constrained 19 of 19 and sdc
+21 of 21, over 83,337 timed endpoints and 17 exceptions. Not run: clock tree, routing, power analysis, IR drop, sign-off
 timing.
