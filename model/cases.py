@@ -432,6 +432,51 @@ def heavy_case():
     return words, pairs, guide_pixels(rng, config)
 
 
+def floor_crossings(lam, limit):
+    """Weight sums up to limit at which rnd(M[9], 12) + 1 lengthens A[3][3] and LAMBDA does not."""
+    sums = []
+    for weight_sum in range(1, limit + 1):
+        moment = UNIT * weight_sum
+        floor = model.rnd(moment, 12) + 1
+        if max(lam, floor) == floor and (moment + floor).bit_length() > max(20, (moment + lam).bit_length()):
+            sums.append(weight_sum)
+    return sums
+
+
+def oversize_case():
+    rng = random.Random(2008)
+
+    # Reciprocals above floor(2^23 / size + 1/2) drive both positions into their clamp at 256
+    # and the products into their saturation inside a cell.
+    config, words = registers(GX=3, GY=2, CW=8, CH=8, FW=80, FH=4, LAMBDA=1)
+    config["X_RECIP"] = (1 << 18) - 1
+    config["Y_RECIP"] = 5000000
+    words = model.register_values(config)
+
+    # With LAMBDA at 1 the floor alone sets the shift, at the weight sums that cross a power of two.
+    crossings = floor_crossings(1, 64 * config["CW"] * config["CH"] // 2)
+    sums = crossings + [crossing - 1 for crossing in crossings]
+    cell_groups = []
+    for cell in range(config["GX"] * config["GY"]):
+        first = sums[cell % len(sums)]
+        second = sums[(cell + 2) % len(sums)]
+        cell_groups.append(weight_groups(1, first) + weight_groups(3, second))
+
+    fillers = [(0, 0), (2, 0), (4, 0), (4, 21), (4, 63)]
+    pairs = frame_pairs(rng, config, cell_groups, fillers, 6)
+    return words, pairs, guide_pixels(rng, config)
+
+
+def one_row_case():
+    rng = random.Random(2009)
+
+    # One grid row of one pixel row, so the rows start past the last centre.
+    config, words = registers(GX=4, GY=1, CW=4, CH=4, FW=48, FH=1)
+    fillers = [(bin_index, weight) for bin_index in range(model.GUIDE_BINS - 1) for weight in (0, 32)]
+    pairs = frame_pairs(rng, config, [[] for _ in range(config["GX"])], fillers, 6)
+    return words, pairs, guide_pixels(rng, config)
+
+
 CASES = {
     "flat": flat_case,
     "workload": workload_case,
@@ -441,6 +486,8 @@ CASES = {
     "shortband": shortband_case,
     "weights": weights_case,
     "heavy": heavy_case,
+    "oversize": oversize_case,
+    "one_row": one_row_case,
 }
 
 

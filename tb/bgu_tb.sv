@@ -118,8 +118,19 @@ module bgu_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  // A single slave on the bus, so its own ready closes the loop.
-  assign hready = hreadyout;
+  // OTHER SLAVE
+  // Transfers with hsel low go to a second slave that inserts other_waits wait
+  // states. The bus ready is its own in those data phases and the block's otherwise.
+  int other_waits = 0;
+  int other_left = 0;
+
+  always @(posedge hclk) begin : other_slave
+    if (!hresetn) other_left <= 0;
+    else if (other_left > 0) other_left <= other_left - 1;
+    else if (hready && !hsel && htrans[1]) other_left <= other_waits;
+  end
+
+  assign hready = (other_left > 0) ? 1'b0 : hreadyout;
 
   bgu dut (
     .clk(clk),
@@ -559,6 +570,7 @@ module bgu_tb;
   // Writes whose response depends on their data take one wait state, because the
   // response leaves from a flip-flop and hwdata arrives only in the data phase.
   function automatic int data_waits(input int index);
+    if (!op_select[index]) return (op_trans[index] == NONSEQ) ? other_waits : 0;
     if (op_write[index] && op_size[index] == WORD
         && (op_addr[index] == ADDR_CTRL || op_addr[index] == ADDR_GRID || op_addr[index] == ADDR_CELL
             || op_addr[index] == ADDR_FCELL))
@@ -647,7 +659,7 @@ module bgu_tb;
         end else begin
           // data phase
           if (ahb_data_phase) begin
-            if (hreadyout) begin
+            if (hready) begin
               result_data[current] = hrdata;
               result_error[current] = hresp;
               if (hresp && !error_first)
@@ -682,7 +694,7 @@ module bgu_tb;
           end
 
           // address phase taken at this edge
-          taken = (issued < op_count) && hreadyout;
+          taken = (issued < op_count) && hready;
           if (taken) begin
             current = issued;
             issued++;
@@ -1098,27 +1110,31 @@ module bgu_tb;
 
   // Two of the random runs go on with a solver case. Its large cells and its LAMBDA
   // reach normalization shifts and regularization bounds that the random cases leave out.
-  function automatic string solver_case(input string name);
+  // The white run goes on with reciprocals above their nominal values, which clamp both
+  // positions, and then with a frame of a single pixel row.
+  function automatic string next_case(input string name);
     case (name)
       "random_a": return "weights";
       "random_b": return "heavy";
+      "white": return "oversize";
+      "oversize": return "one_row";
       default: return "";
     endcase
   endfunction
 
   // A second frame of the same case shows that nothing of the first one is left over.
   task automatic test_random();
-    string first_case;
+    string previous_case;
     test_frame();
     run_frame({case_name, ", second frame"});
 
-    // a third frame with other registers
-    if (solver_case(case_name) != "") begin
-      first_case = case_name;
-      case_name = solver_case(first_case);
+    // further frames with other registers
+    while (next_case(case_name) != "") begin
+      previous_case = case_name;
+      case_name = next_case(previous_case);
       load_case();
       watchdog_cycles += 10 * (64'(6 * pairs_total) + 64'(2 * pixels_total) + 4000);
-      run_frame({case_name, " after ", first_case});
+      run_frame({case_name, " after ", previous_case});
     end
   endtask
 
@@ -1349,6 +1365,17 @@ module bgu_tb;
     ahb_run("idle and unselected writes");
     ahb_expect(ADDR_STATUS, 32'h0, "STATUS after CTRL without START");
 
+    // wait states of another slave hold the block's next address phase
+    other_waits = 3;
+    op_write_word(ADDR_LAMBDA, 32'h0000_0777);
+    op_add(1'b0, ADDR_LAMBDA, 32'h0, 1'b0, 1'b0, 32'h0, WORD, NONSEQ, 1'b0);
+    op_write_word(ADDR_GRID, 32'h0000_0203);
+    op_add(1'b1, ADDR_LAMBDA, 32'h0000_0999, 1'b0, 1'b0, 32'h0, WORD, NONSEQ, 1'b0);
+    op_read_word(ADDR_LAMBDA, 32'h0000_0777);
+    op_read_word(ADDR_GRID, 32'h0000_0203);
+    ahb_run("transfers around another slave's wait states");
+    other_waits = 0;
+
     // START during a long core reset is refused, and nothing starts afterwards
     frame_step(STEP_CONFIGURE);
     queue_pairs();
@@ -1398,6 +1425,22 @@ module bgu_tb;
     ahb_write(ADDR_IRQ_STATUS, DONE, 1'b0, "clear DONE");
     expect_irq_follows(1'b1, 1'b0, "clear DONE");
     ahb_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both clears");
+
+    // In scan_mode the resets bypass their synchronizers. With scan_en low the block
+    // must still reset, show a core reset in STATUS and keep its registers.
+    scan_mode = 1'b1;
+    reset_both();
+    fork
+      core_reset(200);
+    join_none
+    poll_status(CORE_RESET, CORE_RESET, 40, "core reset in scan_mode");
+    poll_status(BUSY | CORE_RESET, 32'h0, POLL_LIMIT, "end of the core reset in scan_mode");
+    reset_value_reads();
+    access(1'b1, ADDR_LAMBDA, 32'h0000_0123, 1'b0, 32'h0000_0123);
+    access(1'b1, ADDR_GRID, 32'h0000_0000, 1'b1, GRID_RESET);
+    run_accesses("scan_mode");
+    ahb_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the core reset in scan_mode");
+    scan_mode = 1'b0;
   endtask
 
   // MAIN
