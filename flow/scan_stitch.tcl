@@ -192,7 +192,9 @@ foreach inst [$block getInsts] {
 }
 
 # The root buffer stands at the scan_en pin.
-set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] scan_enable_root]
+# Buffers and their output nets take different names, since Verilog keeps
+# instances and nets in one name space.
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] scan_enable_root_buffer]
 set root_net [odb::dbNet_create $block scan_enable_root]
 foreach iterm $loads {
   if {[$iterm getNet] ne "NULL"} {
@@ -229,9 +231,8 @@ proc buffer_tiles {parent loads tile fanout master prefix} {
       set part [lrange $members $first [expr {$first + $fanout - 1}]]
       set x [expr {round([tcl::mathop::+ {*}[lmap item $part { lindex $item 1 }]] / double([llength $part]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $part { lindex $item 2 }]] / double([llength $part]))}]
-      set name "${prefix}_$count"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$count]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
       [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $net
       foreach item $part {
