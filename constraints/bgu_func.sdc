@@ -107,11 +107,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # RESETS
-# Both resets are asserted and released at any time and reach only their
-# reset synchronizers, which absorb a release close to a clock edge. Each
-# wire is bounded by one period of its own clock, and removal is left to the
-# synchronizer.
+# The core reset is asserted and released at any time and reaches only its
+# reset synchronizer, which absorbs a release close to a clock edge. The wire
+# is bounded by one period, and removal is left to the synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
-set_false_path -hold -from [get_ports hresetn]
+
+# The fabric reset is released on an hclk edge, as AHB-Lite requires, and
+# the address-phase registers take it as a synchronous reset, so it is timed
+# with the other AHB-Lite inputs.
+set_input_delay {*}$hclk_reference -max $ahb_budget [get_ports hresetn]
+set_input_delay {*}$hclk_reference -min 0 [get_ports hresetn]
