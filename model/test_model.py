@@ -311,7 +311,9 @@ def test_flat_case_gives_constant_output():
 
 def test_cases_regenerate_byte_for_byte(tmp_path):
     cases.main(["--out", str(tmp_path)])
-    assert sorted(path.name for path in CASES_FOLDER.iterdir()) == sorted(cases.CASES)
+    # faults holds the bad inputs of the project's own checks, not model cases.
+    generated = [path.name for path in CASES_FOLDER.iterdir() if path.name != "faults"]
+    assert sorted(generated) == sorted(cases.CASES)
     for name in cases.CASES:
         assert sorted(path.name for path in (CASES_FOLDER / name).iterdir()) == sorted(CASE_FILES)
         for file_name in CASE_FILES:

@@ -314,7 +314,8 @@ module bgu_solver #(
     return order;
   endfunction
 
-  localparam logic [21:0][4:0] READ_ORDER = read_order();
+  // Flat, because Icarus takes no packed-array parameter.
+  localparam logic [109:0] READ_ORDER = read_order();
 
   function automatic logic [21:0] order_mask(input bit diagonal);
     logic [21:0] mask;
@@ -324,7 +325,7 @@ module bgu_solver #(
     for (int j = 0; j < 4; j++) begin
       for (int p = 0; p < 7 - j; p++) begin
         if (diagonal) begin
-          mask[position] = is_diagonal(READ_ORDER[position]);
+          mask[position] = is_diagonal(READ_ORDER[position*5 +: 5]);
         end else begin
           mask[position] = p == 6 - j;
         end
@@ -368,8 +369,8 @@ module bgu_solver #(
     norm_read = '0;
     norm_read_target = '0;
     for (int p = 0; p < 22; p++) begin
-      norm_read = norm_read | (cell_slot[READ_ORDER[p]] & {32{norm_pick[p]}});
-      norm_read_target[READ_ORDER[p]] = norm_pick[p];
+      norm_read = norm_read | (cell_slot[READ_ORDER[p*5 +: 5]] & {32{norm_pick[p]}});
+      norm_read_target[READ_ORDER[p*5 +: 5]] = norm_pick[p];
     end
   end
 
