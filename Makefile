@@ -14,19 +14,25 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: ci test-model function synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow
+.PHONY: ci test-model function synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow \
+  signoff final views signoff-run own-checks routed-image ci-block-fail
 
 # CI
 # The model's tests, the function checks of the sign-off tool (lock, design,
-# bench, mutants), then the flow through placement with its own checks and
-# the early sign-off run on the placed database.
-ci: test-model function flow check-floorplan-fail early
+# bench, coverage, mutants), the four-state reset check, then the flow
+# through placement with its own checks and the early sign-off run on the
+# placed database.
+ci: test-model function check-xprop check-xprop-fail flow check-floorplan-fail ci-block-fail early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 function:
-	signoff run signoff/bgu.toml -j 6 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bgu.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The block check's own failure test, on the placed database.
+ci-block-fail:
+	$(MAKE) check-block-fail BLOCK_ODB=$(PLACED_ODB)
 
 synth:
 	$(ORFS) synth
@@ -86,5 +92,39 @@ image:
 	IMAGE_DEF=$(FLOW_WORK)/placed.def IMAGE_FILE=$(FLOW_WORK)/placed.png \
 	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
 
+# SIGN-OFF BUILD
+# Every result from a clean checkout: the flow to GDS, the hand-off views,
+# the sign-off run in both modes and corners, and the project's own checks.
+# It takes hours, so it runs outside CI. make -k runs every check even when
+# an earlier one fails.
+SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/bgu
+
+signoff: final views
+	$(MAKE) -k signoff-run own-checks routed-image
+
+final:
+	$(ORFS) finish
+	$(MAKE) check-flow-logs
+
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow delays.
+views:
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	@ls -l $(FLOW_RESULTS)/bgu.lef $(FLOW_RESULTS)/bgu_slow.lib $(FLOW_RESULTS)/bgu_fast.lib \
+	  $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds
+
+signoff-run:
+	signoff run signoff/bgu.toml -j 8 --out $(SIGNOFF_OUT)
+
+own-checks: check-scan-shift check-xprop check-block
+
+routed-image:
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed.png \
+	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+include scripts/own_checks.mk
+include scripts/block_checks.mk
