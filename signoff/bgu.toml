@@ -1,10 +1,14 @@
 include = "signoff/bgu.limits.toml"
 design = "design.json"
 
+# The flow's work folder; another run's folder is named with -D work=...
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/bgu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bgu/base/6_final.odb"
-gds = "build/flow/results/asap7/bgu/base/6_final.gds"
+synth = "$work/results/asap7/bgu/base/1_2_yosys.v"
+odb = "$work/results/asap7/bgu/base/6_final.odb"
+gds = "$work/results/asap7/bgu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
