@@ -2,11 +2,11 @@ Runs
 ====
 
 Every run that decided something, with its record. All timing is at the SS
-corner (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal
-clocks, placement parasitics, and the SRAMs' typical-only Liberty views
-derated by 10%, so every slack figure that involves a macro is an estimate.
-No run has reached the clock tree or routing yet, so hold, overflow and DRC
-are not measured (n/r).
+corner (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, placement
+parasitics, and the SRAMs' typical-only Liberty views derated by 10%, so
+every slack figure that involves a macro is an estimate. Up to R04 the
+clocks are ideal; R05 has the built tree. No run has finished detailed
+routing yet, so DRC is not measured (n/r).
 
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 run    commit    stage       ABC script    WNS (ps)  TNS (ns)  hold    overflow  DRC    cells     area (um2)
@@ -19,11 +19,16 @@ R03A   1878cc3   placement   default       -183.1    -1.33     n/r     n/r      
 R03B   1878cc3   placement   speed         -87.8     -1.21     n/r     n/r       n/r    115,950   35,011
 R03C   4681718   placement   default       -67.7     -0.23     n/r     n/r       n/r    101,062   33,598
 R04    916b582   placement   default       -14.5     -0.017    n/r     n/r       n/r    101,079   33,596 
+R05a   b6495e7   global rt.  default       -230.1    -0.61     -184.8  0         n/r    101,081   34,465
+R05b   b6495e7   clock tree  default       -113.8    -17.9     n/r     n/r       n/r    101,081   n/r
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
 area that the flow reports after detailed placement (for R01, after
-synthesis). The slicer files of R01 were those committed in 0b5596c.
+synthesis; for R05a, after the clock tree and its repair). Hold is the
+worst hold slack at SS. R05 ran the scripts of the commit named with the
+RTL of 7b29777 (same logic as b6495e7); R05b stopped during setup repair,
+with the slack figures of that moment. The slicer files of R01 were those committed in 0b5596c.
 
 Records:
 
@@ -34,3 +39,5 @@ Records:
 * ``r03_placement_after_fixes.rst``: placement after the fixes, the two ABC
   scripts compared, and the last RTL fixes.
 * ``r04_trial_netlist.rst``: the placed trial netlist with its reports.
+* ``r05_first_full_pass.rst``: the clock tree, the SRAM clock pins, the
+  depth of the gated tree and the fix it calls for, global routing.

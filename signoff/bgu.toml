@@ -1,13 +1,15 @@
 include = "signoff/bgu.limits.toml"
 design = "design.json"
 
-# The flow's work folder; another run's folder is named with -D work=...
+# The flow's work folder and final database; another run's folder or an
+# earlier stage is named with -D work=... or -D final=...
 [vars]
 work = "build/flow"
+final = "6_final"
 
 [files]
 synth = "$work/results/asap7/bgu/base/1_2_yosys.v"
-odb = "$work/results/asap7/bgu/base/6_final.odb"
+odb = "$work/results/asap7/bgu/base/$final.odb"
 gds = "$work/results/asap7/bgu/base/6_final.gds"
 
 [[macro]]
@@ -58,10 +60,10 @@ reason = "the core reset pin is asserted at any time and reaches only the core r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request_reg", "u_cdc.acknowledge_reg", "frame_active_reg", "u_core_reset.reset_stage2_reg"]
+from = ["u_cdc.request_reg", "u_cdc.acknowledge_reg", "u_ctrl.frame_active_reg", "u_core_reset.reset_stage2_reg"]
 reason = "the start request into clk, and the acknowledge, the frame activity and the core reset state into hclk, each a level through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_*_h[*]_reg"]
+from = ["u_regs.cfg_*_h[*]_reg"]
 reason = "the fabric holds the configuration static from the start write until the frame ends, and the core captures it on the rise of the synchronized request"

@@ -10,33 +10,50 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Placed block, run R04](doc/images/placed.png)
+![Block after the clock tree and global routing, run R05a](doc/images/global_route.png)
 
-The picture is the placed block of run R04 (commit 916b582): the coefficient
-macros at the west edge, the moment macros in mirrored pairs at the north
-edge, the standard cells between them.
+The picture is run R05a after the clock tree and global routing (cells
+only, no wires): the coefficient macros at the west edge, the moment macros
+in mirrored pairs at the north edge, the slicer's output FIFO as the island
+near the east edge.
 
 ## Targets and results
 
-The block is not signed off. It has been carried through placement only: no
-clock tree, routing, GDS or full `signoff run` exists yet, so every figure
-below that depends on layout is a placement estimate, and figures that rest
-on the SRAMs' typical-only Liberty views are estimates too.
+The block is not signed off. Run R05a has passed the clock tree and global
+routing (no overflow) but not detailed routing, so no GDS and no full
+`signoff run` exist yet, and every timing figure below is an estimate from
+placement parasitics. Figures that rest on the SRAMs' typical-only Liberty
+views are estimates too. The block is flat, so its flat timing is the run's
+timing.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | placed WNS -14.5 ps, TNS -17.2 ps, three endpoints (ideal clocks, before timing repair; macro paths are estimates) | run R04, commit 916b582 |
-| hold, SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit 916b582 |
-| slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit 916b582 |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit 916b582 |
-| size | about 50,000 cells planned; 100,000 in the locked limits | 101,079 cells synthesized at six guide bins | run R04 |
-| outline | 1.4:1, 53% at the first synthesis | 305.424 x 218.16 um die; 52.2% placed | flow/config.mk; run R04 |
-| SLVT share | at most 28% of cells | one cell of 106,720 placed (before timing repair) | run R04 |
-| signal layers | M1 to M7, M8 and M9 power | routing limited to M2 to M7; not routed yet | flow/config.mk |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | WNS -230.1 ps, TNS -0.61 ns after the tree (placement parasitics); worst at the low-resolution clock gate's enable | run R05a, commit b6495e7 |
+| hold, SS and FF | 8 ps uncertainty | WNS -184.8 ps at SS (scan and coefficient-SRAM write paths); FF not yet timed | run R05a |
+| clock tree | project bars: insertion at most 40% of the period, skew at most 10% | clk insertion 839 / 962 / 1,047 ps at SS, skew 208 ps; hclk 146 ps, 3 ps | `make check-block` on the R05a tree |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit f72a77e |
+| slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit f72a77e |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit f72a77e |
+| size | 100,000 cells in the locked limits (1.5 times allowed) | 101,081 cells synthesized; signoff `size` passes | run R05a |
+| outline | 1.4:1, 53% at the first synthesis | die 305.424 x 218.16 um; 53.2% at the start, 53.5% after the tree | flow/config.mk; `make check-block` |
+| SLVT share | at most 28% of cells | 0.72% (784 of 109,249) after the tree | `make check-block`, run R05a |
+| signal layers | M1 to M7, M8 and M9 power | routing on M2 to M7, clocks on M5 to M7; global route 0 overflow | run R05a |
 | static IR drop | at most 3% per rail | not run | |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | `signoff run --only lock,design,bench,mutants`, commit 916b582 |
-| sign-off | SIGNOFF PASS | not run | |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, commit a814ceb |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | signoff `mutants`, commit a814ceb |
+| equivalence, structure, crossings | pass | equiv and structure pass; crossings fails on the core reset's port copy | signoff on the R05a tree database |
+| scan chains | every chain shifts | 8 chains, 16,199 flops, all pass | `make check-scan-shift` on the R05a tree database |
+| control outputs after reset | never unknown | pass | `make check-xprop`, commit f72a77e |
+| sign-off | SIGNOFF PASS | not run on a routed database; the open items stand in `signoff/pending` | |
+
+## RTL freeze
+
+The RTL is frozen at commit f72a77e with the outline of `flow/config.mk`:
+die 305.424 x 218.16 um (66,631 um2), core 301.104 x 213.84 um
+(64,388 um2), 1.4:1, 53.2% utilization at the start. The outline never
+grows. Later RTL changes need a reason from a report, a review or a failing
+test. Run R05 gives the first two (see below), and the locked limits do not
+hold the outline yet.
 
 ## What is closed and what is open
 
@@ -45,27 +62,32 @@ Closed:
 * the specification with its bit-exact arithmetic, the interface
   specification and the design review table (`doc/`);
 * the reference model and its cases, the full RTL at six guide bins, and a
-  self-checking testbench of twelve runs that passes bit-exactly;
-* constraints for `func` and `shift`, the synthesis script with clock-gate
-  inference, the floorplan, pins, power grid, scan swap and stitching, and
-  placement at 943 ps, with the early sign-off checks of the placed database
-  passing.
+  self-checking testbench of twelve runs that passes bit-exactly, with
+  99.8% line and 98.8% branch coverage;
+* constraints for `func` and `shift`, the synthesis script, the floorplan,
+  pins, power grid, scan swap and stitching, placement, and the clock tree
+  with the SRAM clock pins behind buffers of their own (`flow/`);
+* the project's own checks: scan shift through every chain on a netlist,
+  the four-state reset check in Icarus, and the block check of outline,
+  utilization, SLVT share, skew and insertion delay, each shown failing on
+  a bad input (`scripts/`).
 
 Open:
 
-* clock tree, routing, GDS, the full `signoff run` in both modes and both
-  corners, and the hand-off views;
-* gate-level simulation, coverage, the crossings check, the scan shift
-  simulation and the four-state Icarus simulation;
-* the cell count is twice the plan's estimate (see `runs/r01_first_synthesis.rst`);
-* a second mutant draw (`--seed 2`) reaches 22 of 30 over all modules, short
-  of the bar. Its survivors are idle SRAM enables and write enables, a clock
-  gate's test enable, reciprocal bits below what a coefficient can show, and
-  a few reset and test-mode mutants not analysed yet;
-* commit 8989ba7 keeps the reset synchronizer's two last stages apart (run
-  R04 had the port-gate copy merged back); it passed the bench and the
-  mutants but has not been placed;
-* the CI flow through placement takes about an hour, over the 20-minute aim.
+* the clock tree is too deep: three levels of clock gates each get a tree
+  of their own, so registers sit 839 to 1,047 ps from the clock port and
+  the balancing pads every shallow branch (runs/r05). The fix is an RTL and
+  synthesis change to one level of gating, which needs a new placement;
+* setup (-230 ps) and hold (-185 ps) misses after the tree, from the same
+  cause;
+* the core reset's first stage feeds both last stages, which the crossings
+  check rejects; the port-gate copy needs a reset chain of its own;
+* detailed routing, fill, GDS, the hand-off views and the full `signoff
+  run` in both modes and corners (`make signoff` is written but has not
+  completed once);
+* the cell count is twice the plan's estimate (`runs/r01_first_synthesis.rst`);
+* a second mutant draw (`--seed 2`) reaches 22 of 30 over all modules;
+* CI takes about an hour, over the 20-minute aim.
 
 ## Repository
 
@@ -77,7 +99,7 @@ Open:
 | `tests/cases/` | test cases written by `model/cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration, synthesis script, floorplan, pin, power-grid and scan hooks |
-| `scripts/` | the check that holds the placed design to the floorplan and scan targets |
+| `scripts/` | the project's own checks: floorplan and scan targets, block targets, scan shift and four-state simulations |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, units and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -86,7 +108,7 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off
 tool; only `SIGNOFF PASS` from it counts as signed off. It also uses
-Verilator, Yosys with `read_slang`, OpenROAD, OpenROAD-flow-scripts
+Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD, OpenROAD-flow-scripts
 (`FLOW_HOME`), KLayout, Python 3 with pytest, and the ASAP7 kit that ORFS
 carries.
 
@@ -95,7 +117,14 @@ carries.
     make ci
 
 `.ci/run` installs pytest and calls it. It runs the model's tests, `signoff
-run signoff/bgu.toml --only lock,design,bench,mutants`, the flow through
-detailed placement with its log check and the floorplan and scan check
+run signoff/bgu.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check and its failure test, the flow through detailed
+placement with its log check and the floorplan and scan check
 (`scripts/check_floorplan.tcl`, also shown failing on a bad database and a
-bad configuration), and `signoff run --early` on the placed database.
+bad configuration), the block check's failure test, and `signoff run
+--early` on the placed database.
+
+`make signoff` rebuilds everything outside CI: the flow to GDS, the views
+(LEF, Liberty for each corner, netlist, SPEF), `signoff run` on every
+check, and the own checks (`check-scan-shift`, `check-xprop`,
+`check-block`).
