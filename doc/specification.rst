@@ -399,7 +399,9 @@ kit's scan flip-flops have no asynchronous reset. A reset must be held for at
 least four edges of its clock, and every clock gate is forced open while its
 domain is in reset. Each AXI4-Stream ready and valid is the AND of its
 flip-flop and the synchronized reset, so it falls as soon as the domain enters
-reset.
+reset. ``hresetn`` must be released on a rising edge of ``hclk``, as AHB-Lite
+requires, because the AHB address-phase registers also take it directly as a
+synchronous reset. It is timed with the AHB-Lite inputs.
 
 A reset of one domain leaves the other running.
 
