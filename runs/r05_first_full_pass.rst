@@ -139,9 +139,15 @@ registers (-34 ps and better); the worst hold misses are the scan inputs of
 ``u_cdc.cfg_lambda`` (-184.8 ps) and the write data of coefficient SRAM 2
 (-148 ps).
 
-Detailed routing started at fourteen threads but was still in pin access
-after 50 minutes, and the run was stopped there, so DRC, fill, GDS and the
+Detailed routing ran at fourteen threads. Its pin access alone took 48
+minutes (about 100,000 instances, 627 unique patterns), and the run was
+stopped during the first routing iterations, so DRC, fill, GDS and the
 sign-off on extracted parasitics were not reached.
+
+The early sign-off run on the placed database now reports one open item:
+``hresetn`` carries the AHB-Lite input budget (commit 7366b2f), and the
+locked limits give that port no budget. It stands in ``signoff/pending``
+under both keys (the whole run and the early run).
 
 Sign-off checks run
 -------------------

@@ -82,6 +82,12 @@ Open:
   cause;
 * the core reset's first stage feeds both last stages, which the crossings
   check rejects; the port-gate copy needs a reset chain of its own;
+* the locked limits give `hresetn` no port budget. AHB-Lite releases it on
+  an `hclk` edge and the address-phase registers use it as a synchronous
+  reset, so the SDC gives it the AHB-Lite input budget of 1.25 ns, which the
+  `sdc` check rejects for want of a limit. The item stands in
+  `signoff/pending` as a limit that misstates the specification, for the
+  whole run and for CI's early run;
 * detailed routing, fill, GDS, the hand-off views and the full `signoff
   run` in both modes and corners (`make signoff` is written but has not
   completed once);
