@@ -139,10 +139,12 @@ registers (-34 ps and better); the worst hold misses are the scan inputs of
 ``u_cdc.cfg_lambda`` (-184.8 ps) and the write data of coefficient SRAM 2
 (-148 ps).
 
-Detailed routing ran at fourteen threads. Its pin access alone took 48
-minutes (about 100,000 instances, 627 unique patterns), and the run was
-stopped during the first routing iterations, so DRC, fill, GDS and the
-sign-off on extracted parasitics were not reached.
+The routing step (ORFS ``do-route``) repeated global routing first and
+wrote a database with the same checksum (5c984e80), so the step repeats
+exactly at fourteen threads. Detailed routing then spent about 16 minutes
+in pin access and guide preparation, and the run was stopped during its
+first routing iterations, so DRC, fill, GDS and the sign-off on extracted
+parasitics were not reached.
 
 The early sign-off run on the placed database now reports one open item:
 ``hresetn`` carries the AHB-Lite input budget (commit 7366b2f), and the
