@@ -5,9 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each finding below is a case
 that breaks the plan as first written. The table gives the fix now in the
 specification and the test or run that covers it. A second set of cases came
-from a later reading of the plan (R1 to R6). The state column says what has
-been run. "Open" means the covering test or run does not exist or has not
-passed yet.
+from a later reading of the plan (R1 to R6), and two from the first run to
+the clock tree (R7, R8), whose fixes changed the clock plan and were read
+again in the same way. The state column says what has been run. "Open" means
+the covering test or run does not exist or has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,27 @@ passed yet.
      - Core reset runs in both passes with the source continuing its frame,
        then a bit-exact frame.
      - Bench passed (commit 0b5596c)
+   * - R7
+     - With the unit gates behind the pass gates and synthesized gates behind
+       both, a solver register sits behind three gates and three trees
+       (850 ps from ``clk`` at SS before balancing), and the builder pads
+       every shallower branch to it (run R05).
+     - Serious
+     - Every gate takes the ungated ``clk``. Unit gates AND the pass enable
+       into their own, and the flow moves synthesized gates ahead of the
+       gate they fall behind in the same way.
+     - Clock-tree run with the block check's insertion and skew bars;
+       equivalence of the final netlist; bench.
+     - Open
+   * - R8
+     - The core reset's first synchronizer stage drives both the last stage
+       and the port-gate copy. A first stage that drives two flops is not a
+       synchronizer that the crossings check accepts (run R05).
+     - Minor
+     - The port-gate copy is a two-flop synchronizer of its own. The two
+       chains may now release one edge apart, which is harmless because no
+       ready or valid can rise before a frame starts, and a start takes more
+       than two cycles to cross.
+     - Crossings check of the sign-off run; reset runs of the bench. No bench
+       run forces the two chains apart.
+     - Open

@@ -399,7 +399,11 @@ kit's scan flip-flops have no asynchronous reset. A reset must be held for at
 least four edges of its clock, and every clock gate is forced open while its
 domain is in reset. Each AXI4-Stream ready and valid is the AND of its
 flip-flop and the synchronized reset, so it falls as soon as the domain enters
-reset. ``hresetn`` must be released on a rising edge of ``hclk``, as AHB-Lite
+reset. These port gates take a second two-flop synchronizer of the core reset,
+next to the main one, so that they do not wait behind the reset's buffer tree.
+The two may release on edges one cycle apart. No ready or valid can rise in
+that cycle, because each rises only after a frame has started, and a start
+needs the request to cross a two-flop synchronizer after the reset. ``hresetn`` must be released on a rising edge of ``hclk``, as AHB-Lite
 requires, because the AHB address-phase registers also take it directly as a
 synchronous reset. It is timed with the AHB-Lite inputs.
 
@@ -444,6 +448,15 @@ Clock gates (``bgu_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable
 * one for the slicer, open in the slice pass;
 * one for each slicer column set and one for the solver's datapath, open while
   they load or compute.
+
+Every gate takes the ungated ``clk``, so that every register sits behind one
+gate at most and the clock tree has one level of gated branches. The column-set
+and datapath gates have the enable of their pass gate ANDed into their own.
+Synthesis adds a gate for each group of four or more registers that share an
+enable. Where such a gate falls behind one of the gates above, the flow moves
+it onto ``clk`` with the two enables ANDed in the same way. Both gates latch
+their enable while the clock is low, so the gated clock is the same edge for
+edge.
 
 Floorplan
 ---------

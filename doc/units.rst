@@ -24,11 +24,12 @@ instance                 module                  clock
 ``u_moments``            ``bgu_moment_store``    ``clk_lowres``, six ``bgu_moment_slice``
                                                  each with one ``bgu_sram_moment``
 ``u_solver``             ``bgu_solver``          ``clk_lowres``, with ``bgu_recip`` and a
-                                                 datapath clock gate
+                                                 datapath clock gate on ``clk``
 ``u_coefs``              ``bgu_coef_store``      ``clk``, three ``bgu_sram_coef``
 ``u_slicer``             ``bgu_slicer``          ``clk_slice``, with ``bgu_slice_guide``,
                                                  ``bgu_slice_columns``, ``bgu_slice_interp``,
-                                                 ``bgu_slice_apply``, ``bgu_out_fifo``
+                                                 ``bgu_slice_apply``, ``bgu_out_fifo``,
+                                                 three column-set gates on ``clk``
 =======================  ======================  ==========================================
 
 Configuration bus

@@ -69,7 +69,7 @@ export CORE_AREA = 2.16 2.16 303.264 216.0
 # placers find nothing left to do. Rows stop 2.16 um short of every macro
 # edge.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

@@ -11,7 +11,7 @@ set db [ord::get_db]
 # SE and SI are left open until the chains are stitched after global
 # placement. Joined here, scan_en would be one net of 15,000 pins, and the
 # placer's timing repair estimates it again after every flop that it resizes.
-set excluded_patterns {*.reset_stage1_reg *.reset_stage2_reg *.reset_stage2_port_reg *.sync_stage1_reg}
+set excluded_patterns {*.reset_stage1_reg *.reset_stage2_reg *.reset_stage1_port_reg *.reset_stage2_port_reg *.sync_stage1_reg}
 set swapped 0
 set kept 0
 

@@ -172,6 +172,8 @@ module bgu #(
   logic slice_start;
   logic lowres_done;
   logic slice_done;
+  logic lowres_gate_enable;
+  logic slice_gate_enable;
   logic clk_lowres;
   logic clk_slice;
 
@@ -190,16 +192,19 @@ module bgu #(
   );
 
   // Both gates stay open during a core reset, so the flops behind them take their reset.
+  assign lowres_gate_enable = lowres_en | ~core_rst_n;
+  assign slice_gate_enable = slice_en | ~core_rst_n;
+
   bgu_clock_gate u_lowres_gate (
     .clk         (clk),
-    .enable      (lowres_en | ~core_rst_n),
+    .enable      (lowres_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_lowres)
   );
 
   bgu_clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (slice_en | ~core_rst_n),
+    .enable      (slice_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_slice)
   );
@@ -284,6 +289,8 @@ module bgu #(
     .GUIDE_BINS (GUIDE_BINS)
   ) u_solver (
     .clk           (clk_lowres),
+    .free_clk      (clk),
+    .pass_enable   (lowres_gate_enable),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .lowres_start  (lowres_start),
@@ -325,6 +332,8 @@ module bgu #(
     .GUIDE_BINS (GUIDE_BINS)
   ) u_slicer (
     .clk           (clk_slice),
+    .free_clk      (clk),
+    .pass_enable   (slice_gate_enable),
     .rst_n         (core_rst_n),
     .port_rst_n    (core_port_rst_n),
     .slice_start   (slice_start),

@@ -12,8 +12,8 @@ module bgu_reset_sync #(
   logic reset_stage1;
   logic reset_stage2;
 
-  // keep here and on the copy below, or synthesis merges the two last
-  // stages into one flop that drives both loads.
+  // keep here and on the copy below, or synthesis merges the two chains
+  // into one that drives both loads.
   (* keep *)
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
@@ -31,18 +31,22 @@ module bgu_reset_sync #(
 
   // PORT GATE COPY
   // The stream ready and valid outputs are ANDed with the reset. They take
-  // their own copy of the last stage, so that they do not wait behind the
-  // buffer tree of the block's synchronous reset. keep stops synthesis from
-  // merging the copy back into the last stage.
+  // a synchronizer of their own, so that they do not wait behind the buffer
+  // tree of the block's synchronous reset. Its first stage is its own too,
+  // because a first stage may drive only one flop. keep stops synthesis
+  // from merging the copy back into the main chain.
   if (PORT_COPY) begin : g_port_copy
+    logic reset_stage1_port;
     logic reset_stage2_port;
 
     (* keep *)
     always_ff @(posedge clk or negedge reset_n_in) begin
       if (!reset_n_in) begin
+        reset_stage1_port <= 1'b0;
         reset_stage2_port <= 1'b0;
       end else begin
-        reset_stage2_port <= reset_stage1;
+        reset_stage1_port <= 1'b1;
+        reset_stage2_port <= reset_stage1_port;
       end
     end
 

@@ -3,6 +3,8 @@ module bgu_slice_columns #(
   parameter int GUIDE_BINS = 8
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,       // core clock ahead of the pass gate
+  input  logic                   pass_enable,    // enable of the pass gate
   input  logic                   rst_n,
   input  logic                   scan_en,
 
@@ -119,23 +121,25 @@ module bgu_slice_columns #(
   // COLUMN SETS
   // Words arrive from the highest address down and shift up by three slots, so
   // the unused slot of the last word falls off the top of the set.
+  // The set gates take the ungated clock with the pass enable ANDed in, so
+  // that the sets sit behind one gate and not two in series.
   bgu_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (part_valid | !rst_n),
+    .clk         (free_clk),
+    .enable      ((part_valid | !rst_n) & pass_enable),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
 
   bgu_clock_gate u_right_gate (
-    .clk         (clk),
-    .enable      (shift | !rst_n),
+    .clk         (free_clk),
+    .enable      ((shift | !rst_n) & pass_enable),
     .test_enable (scan_en),
     .gated_clk   (right_clk)
   );
 
   bgu_clock_gate u_left_gate (
-    .clk         (clk),
-    .enable      (shift | !rst_n),
+    .clk         (free_clk),
+    .enable      ((shift | !rst_n) & pass_enable),
     .test_enable (scan_en),
     .gated_clk   (left_clk)
   );

@@ -3,6 +3,8 @@ module bgu_slicer #(
   parameter int GUIDE_BINS = 8
 ) (
   input  logic          clk,
+  input  logic          free_clk,     // core clock ahead of the pass gate
+  input  logic          pass_enable,  // enable of the pass gate
   input  logic          rst_n,
   input  logic          port_rst_n,   // copy of rst_n for the port gates
   input  logic          slice_start,
@@ -507,6 +509,8 @@ module bgu_slicer #(
     .GUIDE_BINS (GUIDE_BINS)
   ) u_columns (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .pass_enable (pass_enable),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .read_valid  (coef_re),

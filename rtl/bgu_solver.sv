@@ -3,6 +3,8 @@ module bgu_solver #(
   parameter int GUIDE_BINS = 8
 ) (
   input  logic         clk,
+  input  logic         free_clk,      // core clock ahead of the pass gate
+  input  logic         pass_enable,   // enable of the pass gate
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         lowres_start,
@@ -190,9 +192,11 @@ module bgu_solver #(
 
   assign datapath_enable = band_state == BAND_LOAD || band_state == BAND_SOLVE || clear;
 
+  // The gate takes the ungated clock with the pass enable ANDed in, so that
+  // the datapath registers sit behind one gate and not two in series.
   bgu_clock_gate u_datapath_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
+    .clk         (free_clk),
+    .enable      (datapath_enable & pass_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );

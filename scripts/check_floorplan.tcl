@@ -317,7 +317,7 @@ set scan_flops [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
-  set synchronizer [expr {[string match *.reset_stage?_reg $name] || [string match *.reset_stage2_port_reg $name] || [string match *.sync_stage1_reg $name]}]
+  set synchronizer [expr {[string match *.reset_stage?_reg $name] || [string match *.reset_stage?_port_reg $name] || [string match *.sync_stage1_reg $name]}]
   if {[string match SDF* $master_name]} {
     if {$synchronizer} {
       fail "$name is a synchronizer stage but a scan flop"

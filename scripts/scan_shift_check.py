@@ -7,7 +7,7 @@ from pathlib import Path
 
 MIN_OVERLAP = 256  # samples that must agree, so that a match cannot be chance
 MIN_CHANGES = 8  # input changes within them
-UNCHAINED = ("reset_stage1_reg", "reset_stage2_reg", "reset_stage2_port_reg", "sync_stage1_reg")
+UNCHAINED = ("reset_stage1_reg", "reset_stage2_reg", "reset_stage1_port_reg", "reset_stage2_port_reg", "sync_stage1_reg")
 
 
 def read_report(path):
