@@ -102,8 +102,13 @@ SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/bgu
 signoff: final views
 	$(MAKE) -k signoff-run own-checks routed-image
 
+# Placement keeps the config's six threads, at which it repeats exactly. The
+# clock tree and routing run at twelve, also fixed, and take most of the time.
+ROUTE_CORES := 12
+
 final:
-	$(ORFS) finish
+	$(ORFS) place
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	$(MAKE) check-flow-logs
 
 # Each corner's timing view is written in a session of its own, because with

@@ -458,6 +458,12 @@ it onto ``clk`` with the two enables ANDed in the same way. Both gates latch
 their enable while the clock is low, so the gated clock is the same edge for
 edge.
 
+Before the clock tree is built, every gate with more than 64 registers is
+split into clones that share its clock, enable and test enable, each placed
+among its registers. Almost every register then sits behind one of about 320
+gates with a subtree of two to four buffer levels, so the tree is built
+without insertion-delay balancing.
+
 Floorplan
 ---------
 

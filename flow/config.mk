@@ -89,29 +89,28 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # TIMING REPAIR
 # Hold is repaired with 20 ps to spare, which covers the gap between the
-# flow's timing and sign-off's. Setup repair works on the worst tenth of the
-# failing endpoints: the clock tree's depth behind three levels of clock
-# gates leaves hundreds of paths that no resizing mends (runs/r05), and a
-# full repair of them ran for hours.
+# flow's timing and sign-off's.
 export HOLD_SLACK_MARGIN = 20
-export TNS_END_PERCENT = 10
 
 # CLOCK TREE
-# Each SRAM clock pin is put behind a buffer of its own before the tree is
-# built, so that the tree builder balances it with the registers. Timing is
-# repaired in the hook, once the constraints have been read again against the
-# built tree, so the stock repair is skipped. The tree is built in LVT.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_sram_buffers.tcl
+# Before the tree is built, every clock gate with more than 64 registers is
+# split into clones near its registers, and each SRAM clock pin is put behind
+# a buffer of its own, so that the tree builder sees about 320 gates of
+# similar, shallow subtrees and balances the SRAMs with the registers.
+# Nearly every register sits behind a gate, so the gates' subtrees are
+# similar and the tree is built without insertion-delay balancing. With it,
+# the builder padded the gates from 286 to 707 ps and the registers spread
+# from 552 to 812 ps at SS; without it, they spread from 389 to 641 ps with
+# nine in ten between 476 and 531 ps (runs/r06). Timing is repaired in the
+# hook, once the constraints have been read again against the built tree, so
+# the stock repair is skipped. The tree is built in LVT.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BGU_SDC_FILE = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 # ROUTING
 # Clock nets route on M5 to M7, where the tree's wire estimate was made.
 export MIN_CLK_ROUTING_LAYER = M5
-# The repair after global routing is skipped in this pass. Its hold repair
-# has no buffer bound in the stock script, and the clock tree's imbalance
-# (runs/r05) makes it run without end, so timing is repaired once, in the
-# clock tree hook.
-export SKIP_INCREMENTAL_REPAIR = 1

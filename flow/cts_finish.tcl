@@ -8,6 +8,9 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
+
+# The gate clones added loads to the enable nets after placement's repair.
+repair_design -verbose
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # Hold repair stops at 5% of the instances in buffers. Unbounded, it added

@@ -1,0 +1,82 @@
+R06 One level of clock gating and cloned gates
+==============================================
+
+Run R06 took the fixes that R05 called for through a new synthesis,
+placement and clock tree: every clock gate on the ungated ``clk`` (commit
+c89cf1c) and a reset synchronizer of its own for the port gates. Synthesis,
+floorplan and placement ran at six threads, the tree at twelve. Timing is at
+SS with 5% OCV on placement parasitics; paths that touch an SRAM rest on its
+typical-only view and are estimates.
+
+One level of gates
+------------------
+
+The unit gates (solver datapath, three column sets) now take ``clk`` with
+the pass enable ANDed into their own. Synthesis still puts its 108 gates on
+the clock of the registers it finds, so ``flow/clock_gate_merge.tcl`` moves
+each one that falls behind another gate onto that gate's clock, with an AND2
+of both enables, before the scan swap::
+
+    [INFO FLW-0132] clock gates: 108 moved ahead of the gate they were behind
+
+Synthesis gave 102,440 cells, and detailed placement 33,581 um2 (52%) with
+WNS -4.8 ps and TNS -0.011 ns on ideal clocks. The bench passed 16 of 16
+items on the new RTL; coverage and mutants passed (27 of 30 killed, the
+three survivors are listed in the README).
+
+The tree builder's balancing
+----------------------------
+
+With one level of gates, the first tree (R06a, stock balancing) was still
+deep. Only 129 registers of the 16,048 in ``clk`` are ungated. The builder
+put 8 to 19 delay buffers in front of almost every gate, and registers
+arrived anywhere from 550 to 870 ps. Setup repair reached +0.2 ps, but hold
+repair stopped at its bound of 5,548 buffers with 2,700 endpoints failing
+(worst -174 ps, TNS -114.7 ns), 1,544 of them scan inputs between registers
+clocked 250 ps apart.
+
+We tried the tree's settings on the same placement, with the gates split
+into clones by a new hook (``flow/clock_gate_clone.tcl``), each built to the
+tree and timed before any repair:
+
+====  =======================================  ======================================
+run   tree                                     clk register arrival at SS (ps):
+                                               min / 5% / median / 95% / max
+====  =======================================  ======================================
+R06a  stock balancing                          550 / n/r / n/r / n/r / 870
+e1    no balancing                             351 / 447 / 547 / 629 / 701
+e2    clones of at most 150, balancing         552 / 599 / 703 / 798 / 812
+e3    ``-balance_levels``                      553 / 608 / 736 / 816 / 851
+e4    clones of at most 150, no balancing      337 / 465 / 499 / 550 / 650
+e5    clones of at most 64, no balancing       389 / 476 / 495 / 531 / 641
+e6    clones of at most 64 within 40 um,       413 / 500 / 515 / 537 / 620
+      gates at their loads, no balancing
+====  =======================================  ======================================
+
+The builder's balancing pads gates by its own estimate of the subtree
+below, which misses by up to 300 ps here, so every run with it spread
+wider than without it. With the gates cloned, each subtree has two to four
+buffer levels and the gates' clock pins arrive within about 90 ps of each
+other, so no balancing is needed. In e5 the latest registers were the
+splatter's input channel behind one synthesized gate whose 60 registers lie
+along the north edge, with 55 ps of leaf wire. e6 therefore also splits a
+gate whose loads span more than 40 um, and places every gate at the centre
+of its loads. It is the flow's setting now.
+
+Trees after repair
+------------------
+
+R06b is e5 with the repair hook, R06c is e6 with it (``repair_design``
+added ahead of setup repair, because the clones put new loads on the enable
+nets).
+
+==============================  ==============  ==============  ==============
+figure (SS, placement RC)       R06a            R06b            R06c
+==============================  ==============  ==============  ==============
+setup WNS before repair         -195 ps         -195 ps         -529 ps
+setup WNS after repair          +0.2 ps         -0.3 ps         see below
+hold WNS after repair           -174 ps         -140 ps         see below
+hold TNS after repair           -114.7 ns       -14.0 ns        see below
+hold endpoints failing          2,700           346             see below
+hold buffers (bound 5%)         5,548           5,552           see below
+==============================  ==============  ==============  ==============
