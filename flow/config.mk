@@ -114,3 +114,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # ROUTING
 # Clock nets route on M5 to M7, where the tree's wire estimate was made.
 export MIN_CLK_ROUTING_LAYER = M5
+# The stock repair after global routing is skipped. Its hold repair has no
+# buffer bound, and in run R06c it took hold TNS from -12.2 to -0.24 ns (20
+# ps margin) in 15 minutes, then added buffers for another five without
+# moving it. The misses left after the clock-tree repair go to an ECO on the
+# routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

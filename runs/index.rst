@@ -21,6 +21,9 @@ R03C   4681718   placement   default       -67.7     -0.23     n/r     n/r      
 R04    916b582   placement   default       -14.5     -0.017    n/r     n/r       n/r    101,079   33,596 
 R05a   b6495e7   global rt.  default       -230.1    -0.61     -184.8  0         n/r    101,081   34,465
 R05b   b6495e7   clock tree  default       -113.8    -17.9     n/r     n/r       n/r    101,081   n/r
+R06a   db59ed3   clock tree  default       +0.2      0.0       -174    n/r       n/r    100,860   n/r
+R06b   db59ed3   clock tree  default       -0.3      -0.0005   -140    n/r       n/r    100,860   n/r
+R06c   db59ed3   clock tree  default       -3.9      -0.012    -56     n/r       n/r    100,860   34,369
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -41,3 +44,5 @@ Records:
 * ``r04_trial_netlist.rst``: the placed trial netlist with its reports.
 * ``r05_first_full_pass.rst``: the clock tree, the SRAM clock pins, the
   depth of the gated tree and the fix it calls for, global routing.
+* ``r06_one_level_gating.rst``: one level of clock gates, cloned gates, the
+  tree without insertion-delay balancing, and the first detailed routing.

@@ -19,7 +19,7 @@ of both enables, before the scan swap::
 
     [INFO FLW-0132] clock gates: 108 moved ahead of the gate they were behind
 
-Synthesis gave 102,440 cells, and detailed placement 33,581 um2 (52%) with
+Synthesis gave 100,860 cells, and detailed placement 33,581 um2 (52%) with
 WNS -4.8 ps and TNS -0.011 ns on ideal clocks. The bench passed 16 of 16
 items on the new RTL; coverage and mutants passed (27 of 30 killed, the
 three survivors are listed in the README).
@@ -66,7 +66,9 @@ of its loads. It is the flow's setting now.
 Trees after repair
 ------------------
 
-R06b is e5 with the repair hook, R06c is e6 with it (``repair_design``
+R06a ran the scripts of commit db59ed3 without the clone hook and with the
+stock balancing, R06b those scripts with the clone rule of e5, and R06c
+the scripts as committed. R06b is e5 with the repair hook, R06c is e6 with it (``repair_design``
 added ahead of setup repair, because the clones put new loads on the enable
 nets).
 
@@ -74,9 +76,15 @@ nets).
 figure (SS, placement RC)       R06a            R06b            R06c
 ==============================  ==============  ==============  ==============
 setup WNS before repair         -195 ps         -195 ps         -529 ps
-setup WNS after repair          +0.2 ps         -0.3 ps         see below
-hold WNS after repair           -174 ps         -140 ps         see below
-hold TNS after repair           -114.7 ns       -14.0 ns        see below
-hold endpoints failing          2,700           346             see below
-hold buffers (bound 5%)         5,548           5,552           see below
+setup WNS after repair          +0.2 ps         -0.3 ps         -3.9 ps
+hold WNS after repair           -174 ps         -140 ps         -56 ps
+hold TNS after repair           -114.7 ns       -14.0 ns        -2.4 ns
+hold endpoints failing          2,700           346             169
+hold buffers (bound 5%)         5,548           5,552           5,578
 ==============================  ==============  ==============  ==============
+
+Hold is timed without the flow's 20 ps margin. In R06c the failing hold
+endpoints are 64 scan inputs (worst -56 ps), 56 moment-SRAM write-data pins
+(worst -32 ps) and 49 data inputs (worst -20 ps). The remaining setup miss
+is one output-FIFO read-data register. R06c went on to global routing,
+whose repair (back in the flow) works on the rest with the stock bound.
