@@ -88,3 +88,53 @@ endpoints are 64 scan inputs (worst -56 ps), 56 moment-SRAM write-data pins
 (worst -32 ps) and 49 data inputs (worst -20 ps). The remaining setup miss
 is one output-FIFO read-data register. R06c went on to global routing,
 whose repair (back in the flow) works on the rest with the stock bound.
+
+Global routing
+--------------
+
+Global routing of R06c ran at twelve threads with the tree's clock nets on
+M5 to M7. It needed six extra iterations and then ended with no overflow,
+12.4% of the resources used and 736,197 um of wire; the antenna check found
+no violation::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2       1238402   303170      24.48%   0 / 0 / 0
+    M3       1637864   370666      22.63%   0 / 0 / 0
+    M4       1267825   126481       9.98%   0 / 0 / 0
+    M5       1405219    66541       4.74%   0 / 0 / 0
+    M6       1136014   104536       9.20%   0 / 0 / 0
+    M7       1140347     1148       0.10%   0 / 0 / 0
+
+The first global routing ran the stock repair after it. Its hold repair
+took hold TNS (with the 20 ps margin) from -12.2 to -0.24 ns in 15 minutes
+and then inserted buffers for another five without moving it, stuck at
+-16.7 ps on ``u_splat.g_weight[9].weighted_high[15]_reg/SI``. It was
+stopped, and global routing ran again without it (``SKIP_INCREMENTAL_REPAIR``
+is set again, with this reason).
+
+Timed on global-route parasitics, the tree is slower than the placement
+estimate showed: setup WNS -142.8 ps (TNS -4.85 ns) at SS and hold WNS
+-91 ps at FF. The worst hold path is a scan input in the splatter whose
+capturing register's leaf net has 63.6 ps of wire delay at FF (191 ps
+slew). That leaf buffer stands beside its clock gate clone at x = 139.6 um
+and drives five registers 27 um away on M2 and M3, because the tree
+builder clusters a gate's small subtree with its default diameter and
+leaves its buffers near the gate. The leaf nets route on the signal layers;
+only the upper tree keeps to M5 to M7.
+
+A smaller cluster diameter does not help. Built on the same placement and
+timed on global-route parasitics before any repair:
+
+=====================================  ==============================  ===========
+tree                                   clk register arrival at SS      hold WNS
+                                       (ps): min / 5% / median /
+                                       95% / max
+=====================================  ==============================  ===========
+e8, as R06c                            413 / 502 / 518 / 537 / 621     -90 ps
+e7, cluster diameter 20 um             416 / 518 / 542 / 567 / 656     -147 ps
+=====================================  ==============================  ===========
+
+So the global-route estimate moves the arrivals little, and the hold misses
+after global routing are those the tree's repair left plus the leaf wires
+that the placement estimate did not see. They remain for the repair after
+routing.

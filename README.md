@@ -10,50 +10,52 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Block after the clock tree and global routing, run R05a](doc/images/global_route.png)
+![Block after the clock tree and global routing, run R06c](doc/images/global_route.png)
 
-The picture is run R05a after the clock tree and global routing (cells
-only, no wires): the coefficient macros at the west edge, the moment macros
-in mirrored pairs at the north edge, the slicer's output FIFO as the island
-near the east edge.
+The picture is run R06c after the clock tree and global routing (cells
+only, no wires), drawn by `flow/image.py` from the database's DEF: the
+coefficient macros at the west edge, the moment macros in mirrored pairs at
+the north edge, the slicer's output FIFO as the island near the east edge.
 
 ## Targets and results
 
-The block is not signed off. Run R05a has passed the clock tree and global
-routing (no overflow) but not detailed routing, so no GDS and no full
-`signoff run` exist yet, and every timing figure below is an estimate from
-placement parasitics. Figures that rest on the SRAMs' typical-only Liberty
-views are estimates too. The block is flat, so its flat timing is the run's
-timing.
+The block is not signed off. Run R06c has passed the clock tree and global
+routing (no overflow), and its detailed routing was still running when this
+was written, so no GDS and no full `signoff run` on a routed database
+exist yet. Timing below is from the flow's own estimates; figures that rest
+on the SRAMs' typical-only Liberty views are estimates too. The block is
+flat, so its flat timing is the run's timing.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | WNS -230.1 ps, TNS -0.61 ns after the tree (placement parasitics); worst at the low-resolution clock gate's enable | run R05a, commit b6495e7 |
-| hold, SS and FF | 8 ps uncertainty | WNS -184.8 ps at SS (scan and coefficient-SRAM write paths); FF not yet timed | run R05a |
-| clock tree | project bars: insertion at most 40% of the period, skew at most 10% | clk insertion 839 / 962 / 1,047 ps at SS, skew 208 ps; hclk 146 ps, 3 ps | `make check-block` on the R05a tree |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit f72a77e |
-| slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit f72a77e |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit f72a77e |
-| size | 100,000 cells in the locked limits (1.5 times allowed) | 101,081 cells synthesized; signoff `size` passes | run R05a |
-| outline | 1.4:1, 53% at the first synthesis | die 305.424 x 218.16 um; 53.2% at the start, 53.5% after the tree | flow/config.mk; `make check-block` |
-| SLVT share | at most 28% of cells | 0.72% (784 of 109,249) after the tree | `make check-block`, run R05a |
-| signal layers | M1 to M7, M8 and M9 power | routing on M2 to M7, clocks on M5 to M7; global route 0 overflow | run R05a |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | WNS -3.9 ps after the tree's repair (placement parasitics); -142.8 ps, TNS -4.85 ns on global-route parasitics | run R06c, commit db59ed3 |
+| hold, SS and FF | 8 ps uncertainty | WNS -56 ps at SS after the tree's repair (169 endpoints); -91 ps at FF on global-route parasitics | run R06c |
+| clock tree | project bars: insertion at most 40% of the period, skew at most 10% | clk insertion 413 / 515 / 620 ps at SS (min, mean, max), skew 207 ps; nine in ten registers within 500 to 537 ps; hclk 137 ps, 2 ps | `make check-block` on the R06c tree |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit c89cf1c |
+| slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit c89cf1c |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit c89cf1c |
+| size | 100,000 cells in the locked limits (1.5 times allowed) | 100,860 cells synthesized; signoff `size` passes | run R06c |
+| outline | 1.4:1, 53% at the first synthesis | die 305.424 x 218.16 um; 53.2% at the start, 53.8% after the tree | flow/config.mk; `make check-block` |
+| SLVT share | at most 28% of cells | 0.60% (667 of 110,463) after the tree | `make check-block`, run R06c |
+| signal layers | M1 to M7, M8 and M9 power | routing on M2 to M7, upper clock tree on M5 to M7; global route 0 overflow | run R06c |
 | static IR drop | at most 3% per rail | not run | |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, commit a814ceb |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (default draw) | signoff `mutants`, commit a814ceb |
-| equivalence, structure, crossings | pass | equiv and structure pass; crossings fails on the core reset's port copy | signoff on the R05a tree database |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, commit c89cf1c |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (default draw) | signoff `mutants`, commit c89cf1c |
+| equivalence, structure, crossings | pass | all pass | signoff on the R06c tree database |
 | scan chains | every chain shifts | 8 chains, 16,199 flops, all pass | `make check-scan-shift` on the R05a tree database |
 | control outputs after reset | never unknown | pass | `make check-xprop`, commit f72a77e |
 | sign-off | SIGNOFF PASS | not run on a routed database; the open items stand in `signoff/pending` | |
 
 ## RTL freeze
 
-The RTL is frozen at commit f72a77e with the outline of `flow/config.mk`:
+The RTL was frozen at commit f72a77e with the outline of `flow/config.mk`:
 die 305.424 x 218.16 um (66,631 um2), core 301.104 x 213.84 um
 (64,388 um2), 1.4:1, 53.2% utilization at the start. The outline never
-grows. Later RTL changes need a reason from a report, a review or a failing
-test. Run R05 gives the first two (see below), and the locked limits do not
-hold the outline yet.
+grows. Commit c89cf1c changed the RTL after the freeze, for reasons from run
+R05 and the design review (rows R7 and R8 of `doc/design_review.rst`): every
+clock gate takes the ungated clock, and the port gates' copy of the core
+reset has a synchronizer of its own. The locked limits do not hold the
+outline.
 
 ## What is closed and what is open
 
@@ -63,36 +65,47 @@ Closed:
   specification and the design review table (`doc/`);
 * the reference model and its cases, the full RTL at six guide bins, and a
   self-checking testbench of twelve runs that passes bit-exactly, with
-  99.8% line and 98.8% branch coverage;
+  coverage and mutants in CI;
 * constraints for `func` and `shift`, the synthesis script, the floorplan,
-  pins, power grid, scan swap and stitching, placement, and the clock tree
-  with the SRAM clock pins behind buffers of their own (`flow/`);
+  pins, power grid, scan swap and stitching, placement, the clock-gate
+  merge and clone hooks, and the clock tree with the SRAM clock pins behind
+  buffers of their own (`flow/`);
+* one level of clock gating: 108 synthesized gates moved onto the ungated
+  clock, every gate split into clones of at most 64 registers within 40 um,
+  and the tree built without insertion-delay balancing (`runs/r06`);
+* clock-domain crossings: `signoff` crossings passes on the R06c tree;
 * the project's own checks: scan shift through every chain on a netlist,
   the four-state reset check in Icarus, and the block check of outline,
   utilization, SLVT share, skew and insertion delay, each shown failing on
   a bad input (`scripts/`).
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-* the clock tree is too deep: three levels of clock gates each get a tree
-  of their own, so registers sit 839 to 1,047 ps from the clock port and
-  the balancing pads every shallow branch (runs/r05). The fix is an RTL and
-  synthesis change to one level of gating, which needs a new placement;
-* setup (-230 ps) and hold (-185 ps) misses after the tree, from the same
-  cause;
-* the core reset's first stage feeds both last stages, which the crossings
-  check rejects; the port-gate copy needs a reset chain of its own;
+* detailed routing of R06c, fill, GDS, the hand-off views and the full
+  `signoff run` in both modes and corners (`make signoff` is written but
+  has not completed once);
+* timing: on global-route parasitics R06c misses setup by 142.8 ps (TNS
+  -4.85 ns) and hold by 91 ps at FF. The stock repair after global routing
+  stalled (`runs/r06`), so these go to a scripted repair of the routed
+  database, which is not written yet;
+* the clock tree is still deeper and wider than the project's own bars
+  (insertion 413 to 620 ps at SS against 377 ps, skew 207 ps against 94 ps
+  on the R06c tree). Nine in ten registers arrive within 37 ps of each
+  other; the spread is in a few groups and in the ungated registers;
 * the locked limits give `hresetn` no port budget. AHB-Lite releases it on
   an `hclk` edge and the address-phase registers use it as a synchronous
   reset, so the SDC gives it the AHB-Lite input budget of 1.25 ns, which the
   `sdc` check rejects for want of a limit. The item stands in
   `signoff/pending` as a limit that misstates the specification, for the
   whole run and for CI's early run;
-* detailed routing, fill, GDS, the hand-off views and the full `signoff
-  run` in both modes and corners (`make signoff` is written but has not
-  completed once);
 * the cell count is twice the plan's estimate (`runs/r01_first_synthesis.rst`);
-* a second mutant draw (`--seed 2`) reaches 22 of 30 over all modules;
+* three mutants survive the default draw and cannot be seen at the ports:
+  the slicer's clock gate held open, and a coefficient SRAM's chip enable
+  held high (two mutants). The bench may not reach inside the design, so
+  no bench check covers them; a second draw (`--seed 2`) reached 22 of 30
+  before commit c89cf1c and has not been repeated;
+* no bench run forces the two core reset synchronizers to release on
+  different edges (design review row R8);
 * CI takes about an hour, over the 20-minute aim.
 
 ## Repository
