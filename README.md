@@ -143,7 +143,9 @@ placement with its log check and the floorplan and scan check
 bad configuration), the block check's failure test, and `signoff run
 --early` on the placed database.
 
-`make signoff` rebuilds everything outside CI: the flow to GDS, the views
+`make signoff` rebuilds everything outside CI: the flow to GDS (placement
+at six threads, the clock tree and routing at twelve, both fixed so that
+the results repeat), the views
 (LEF, Liberty for each corner, netlist, SPEF), `signoff run` on every
 check, and the own checks (`check-scan-shift`, `check-xprop`,
 `check-block`).
