@@ -23,7 +23,7 @@ R05a   b6495e7   global rt.  default       -230.1    -0.61     -184.8  0        
 R05b   b6495e7   clock tree  default       -113.8    -17.9     n/r     n/r       n/r    101,081   n/r
 R06a   db59ed3   clock tree  default       +0.2      0.0       -174    n/r       n/r    100,860   n/r
 R06b   db59ed3   clock tree  default       -0.3      -0.0005   -140    n/r       n/r    100,860   n/r
-R06c   db59ed3   clock tree  default       -3.9      -0.012    -56     n/r       n/r    100,860   34,369
+R06c   b461774   global rt.  default       -142.8    -4.85     -91 FF  0         n/r    100,860   34,369
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -31,7 +31,9 @@ area that the flow reports after detailed placement (for R01, after
 synthesis; for R05a, after the clock tree and its repair). Hold is the
 worst hold slack at SS. R05 ran the scripts of the commit named with the
 RTL of 7b29777 (same logic as b6495e7); R05b stopped during setup repair,
-with the slack figures of that moment. The slicer files of R01 were those committed in 0b5596c.
+with the slack figures of that moment. R06c's slack figures are on
+global-route parasitics (hold at FF); its detailed routing was stopped in
+iteration 2 with 2,690 violations after iteration 1. The slicer files of R01 were those committed in 0b5596c.
 
 Records:
 

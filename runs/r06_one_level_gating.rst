@@ -138,3 +138,28 @@ So the global-route estimate moves the arrivals little, and the hold misses
 after global routing are those the tree's repair left plus the leaf wires
 that the placement estimate did not see. They remain for the repair after
 routing.
+
+Detailed routing
+----------------
+
+Detailed routing of R06c (``make final``'s ``finish`` at twelve threads)
+started from the second global routing. Pin access and guide preparation
+took about 15 minutes, the first pass 54 minutes and the first repair
+iteration 68 minutes, at a peak of 40.9 GB::
+
+    iteration   violations   elapsed    wire (um)
+    0           25,031       00:54:25   557,303
+    1            2,690       01:08:23   554,469
+
+After iteration 1, most of what is left is on M2 and M3 (948 end-of-line
+keep-outs, 355 spacings on M3, 203 shorts on M2 and M3). The run was in its
+second iteration when this record was written and was stopped for the
+landing, so no routed database, fill, GDS, extraction or sign-off on
+extracted parasitics exists from it. Routing alone needs about three hours
+at twelve threads on this machine, so the next pass must start it early in
+a session.
+
+Not run in R06: detailed routing to the end, antenna repair after it, fill,
+the GDS, the hand-off views, ``signoff run`` on the routed database,
+gatesim and rtl on the final netlist, and the scan shift simulation on the
+R06 netlist (it last passed on the R05a tree).

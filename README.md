@@ -20,9 +20,9 @@ the north edge, the slicer's output FIFO as the island near the east edge.
 ## Targets and results
 
 The block is not signed off. Run R06c has passed the clock tree and global
-routing (no overflow), and its detailed routing was still running when this
-was written, so no GDS and no full `signoff run` on a routed database
-exist yet. Timing below is from the flow's own estimates; figures that rest
+routing (no overflow), and its detailed routing was stopped in its second
+iteration for the landing, so no GDS and no full `signoff run` on a routed
+database exist yet. Timing below is from the flow's own estimates; figures that rest
 on the SRAMs' typical-only Liberty views are estimates too. The block is
 flat, so its flat timing is the run's timing.
 
@@ -81,9 +81,11 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* detailed routing of R06c, fill, GDS, the hand-off views and the full
-  `signoff run` in both modes and corners (`make signoff` is written but
-  has not completed once);
+* detailed routing of R06c was stopped for the landing in its second
+  iteration (25,031 violations after the first pass, 2,690 after the
+  first repair iteration, about two hours in); fill, GDS, the hand-off
+  views and the full `signoff run` in both modes and corners are not done
+  (`make signoff` is written but has not completed once);
 * timing: on global-route parasitics R06c misses setup by 142.8 ps (TNS
   -4.85 ns) and hold by 91 ps at FF. The stock repair after global routing
   stalled (`runs/r06`), so these go to a scripted repair of the routed
