@@ -117,6 +117,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 # The stock repair after global routing is skipped. Its hold repair has no
 # buffer bound, and in run R06c it took hold TNS from -12.2 to -0.24 ns (20
 # ps margin) in 15 minutes, then added buffers for another five without
-# moving it. The misses left after the clock-tree repair go to an ECO on the
-# routed database.
+# moving it. The hook repairs slews, setup and bounded hold instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
