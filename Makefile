@@ -15,7 +15,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: ci test-model function synth floorplan place flow check-floorplan check-floorplan-fail check-flow-logs early image clean-flow \
-  signoff final views signoff-run own-checks routed-image ci-block-fail
+  signoff final views signoff-run eco own-checks routed-image ci-block-fail
 
 # CI
 # The model's tests, the function checks of the sign-off tool (lock, design,
@@ -122,10 +122,31 @@ views:
 signoff-run:
 	signoff run signoff/bgu.toml -j 8 --out $(SIGNOFF_OUT)
 
+# ECO
+# Setup and hold repair on the routed database with the sign-off run's
+# extracted parasitics, written as the flow variant eco and finished by the
+# stock report and GDS steps. The sign-off run then reads it with -D
+# variant=eco.
+# With the sign-off run's parasitics the flow reads the same hold slack as
+# sign-off (-47.97 ps at FF in R07), so the margin is small. At 20 ps, 13,143
+# endpoints fell under it and repair stopped at its bound of 2,427 buffers.
+ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
+ECO_HOLD_MARGIN := 5
+
+eco:
+	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_base.sdc
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_WORK)/6_1_fill.sdc $(ECO_WORK)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+
 own-checks: check-scan-shift check-xprop check-block
 
 routed-image:
-	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed.png \
+	IMAGE_WIRES=1 IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed.png \
 	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
 
 clean-flow:

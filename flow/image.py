@@ -16,7 +16,9 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.join(platform, name) for name in lef_files]
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.produce_special_routing = False
-options.lefdef_config.produce_regular_routing = False
+# With IMAGE_WIRES set, the signal wires on M4 to M7 are drawn over the cells.
+wires = bool(os.environ.get("IMAGE_WIRES"))
+options.lefdef_config.produce_regular_routing = wires
 # The kit macros name a GDS that is not read, so their LEF geometry is drawn.
 options.lefdef_config.macro_resolution_mode = 1
 
@@ -35,6 +37,13 @@ styles = {
     "M6.PIN": (0xffd000, 0xffd000, 0),
     "M7.PIN": (0xffd000, 0xffd000, 0),
 }
+if wires:
+    styles.update({
+        "M4": (0x9fd0a0, 0x9fd0a0, 0),
+        "M5": (0xf0a060, 0xf0a060, 0),
+        "M6": (0xe0e0e0, 0xe0e0e0, 0),
+        "M7": (0xff4040, 0xff4040, 0),
+    })
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)

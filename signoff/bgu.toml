@@ -1,16 +1,18 @@
 include = "signoff/bgu.limits.toml"
 design = "design.json"
 
-# The flow's work folder and final database; another run's folder or an
-# earlier stage is named with -D work=... or -D final=...
+# The flow's work folder, variant and final database; another run's folder,
+# the ECO variant or an earlier stage is named with -D work=..., -D
+# variant=eco or -D final=...
 [vars]
 work = "build/flow"
+variant = "base"
 final = "6_final"
 
 [files]
 synth = "$work/results/asap7/bgu/base/1_2_yosys.v"
-odb = "$work/results/asap7/bgu/base/$final.odb"
-gds = "$work/results/asap7/bgu/base/6_final.gds"
+odb = "$work/results/asap7/bgu/$variant/$final.odb"
+gds = "$work/results/asap7/bgu/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,135 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Run as its own flow variant (make eco). It reads a copy of the routed and
+# filled database of the base variant with the sign-off run's parasitics,
+# repairs setup and hold, reroutes only what the repair touched and writes
+# 6_1_fill of the ECO variant, from which the stock final report and GDS
+# steps run.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables final
+load_design 6_0_base.odb 6_0_base.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+
+# The sign-off run names its corners SS and FF.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max
+report_worst_slack -min
+
+# SNAPSHOT
+# Every instance's master and origin before the repair, so that the nets of
+# new, resized and moved cells can be found afterwards.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+
+# Each scan output gets a buffer of its own beside its pin. The chains are
+# stitched after placement's port buffering, so the last flop of each chain
+# drove its port directly.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  set index [regsub -all {[^0-9]} [$port getName] {}]
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+  set out_net [odb::dbNet_create $block scan_out_net_$index]
+  $port disconnect
+  $port connect $out_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# The scan controls are freed for the slew repair, as after global routing.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+repair_design -verbose
+set_case_analysis 0 $scan_controls
+
+repair_timing -setup -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+
+# Hold repair leaves an endpoint where it finds no buffer position (RSZ-0064).
+# Each such capturing pin gets a buffer of its own in front of it, once a
+# round, until none misses.
+for {set round 0} {$round < 5} {incr round} {
+  set misses [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0]
+  utl::info FLW 151 "ECO: round $round, [llength $misses] hold misses left"
+  if {[llength $misses] == 0} {
+    break
+  }
+  set count 0
+  foreach path $misses {
+    set pin [get_property $path endpoint]
+    set name eco_hold_${round}_$count
+    incr count
+    if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_buffer -net_name ${name}_net} message]} {
+      puts "no buffer at [get_full_name $pin]: $message"
+    }
+  }
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that no routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# The wires of every net on a new, resized or moved cell are removed, and
+# global and detailed routing route them again around the untouched wires.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 150 "ECO: [dict size $changed_nets] nets to reroute"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
