@@ -216,8 +216,9 @@ the covering test or run does not exist or has not passed yet.
        gate they fall behind in the same way.
      - Clock-tree run with the block check's insertion and skew bars;
        equivalence of the final netlist; bench.
-     - Open: bench and equivalence pass (R06c tree); registers now arrive
-       413 to 620 ps from ``clk`` at SS, over the block check's bars
+     - Open: bench, gate-level bench and equivalence pass on the routed
+       R07 database; registers arrive 327 to 537 ps from ``clk`` at SS
+       (extracted), over the block check's bars
    * - R8
      - The core reset's first synchronizer stage drives both the last stage
        and the port-gate copy. A first stage that drives two flops is not a
@@ -229,4 +230,4 @@ the covering test or run does not exist or has not passed yet.
        than two cycles to cross.
      - Crossings check of the sign-off run; reset runs of the bench. No bench
        run forces the two chains apart.
-     - Crossings and bench passed (R06c tree, commit c89cf1c)
+     - Crossings and bench passed (routed R07 database, RTL of c89cf1c)

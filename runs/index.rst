@@ -5,8 +5,10 @@ Every run that decided something, with its record. All timing is at the SS
 corner (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, placement
 parasitics, and the SRAMs' typical-only Liberty views derated by 10%, so
 every slack figure that involves a macro is an estimate. Up to R04 the
-clocks are ideal; R05 has the built tree. No run has finished detailed
-routing yet, so DRC is not measured (n/r).
+clocks are ideal; R05 has the built tree. R07 is the first routed run; its
+figures are the sign-off run's, on extracted parasitics at SS, TT and FF,
+and its DRC column counts the router's violations (the sign-off deck judged
+nothing outside the classes that stock blocks break too).
 
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 run    commit    stage       ABC script    WNS (ps)  TNS (ns)  hold    overflow  DRC    cells     area (um2)
@@ -24,6 +26,7 @@ R05b   b6495e7   clock tree  default       -113.8    -17.9     n/r     n/r      
 R06a   db59ed3   clock tree  default       +0.2      0.0       -174    n/r       n/r    100,860   n/r
 R06b   db59ed3   clock tree  default       -0.3      -0.0005   -140    n/r       n/r    100,860   n/r
 R06c   b461774   global rt.  default       -142.8    -4.85     -91 FF  0         n/r    100,860   34,369
+R07    4a8b83a   routed      default       +5.6      0.0       -48 FF  0         0      100,860   35,109
 =====  ========  ==========  ============  ========  ========  ======  ========  =====  ========  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -33,7 +36,9 @@ worst hold slack at SS. R05 ran the scripts of the commit named with the
 RTL of 7b29777 (same logic as b6495e7); R05b stopped during setup repair,
 with the slack figures of that moment. R06c's slack figures are on
 global-route parasitics (hold at FF); its detailed routing was stopped in
-iteration 2 with 2,690 violations after iteration 1. The slicer files of R01 were those committed in 0b5596c.
+iteration 2 with 2,690 violations after iteration 1. R07 continued R06c's
+global-route database with the repair after global routing; its area is
+the routed design area. The slicer files of R01 were those committed in 0b5596c.
 
 Records:
 
@@ -48,3 +53,8 @@ Records:
   depth of the gated tree and the fix it calls for, global routing.
 * ``r06_one_level_gating.rst``: one level of clock gates, cloned gates, the
   tree without insertion-delay balancing, and the first detailed routing.
+* ``r07_first_routed.rst``: the repair after global routing, the first
+  routed database and GDS, the whole sign-off run on it, and the first
+  timing ECO round.
+* ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
+  --record`` on R07; the ``record`` check compares later runs with it.

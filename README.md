@@ -10,41 +10,52 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Block after the clock tree and global routing, run R06c](doc/images/global_route.png)
+![Routed block, run R07](doc/images/routed.png)
 
-The picture is run R06c after the clock tree and global routing (cells
-only, no wires), drawn by `flow/image.py` from the database's DEF: the
-coefficient macros at the west edge, the moment macros in mirrored pairs at
-the north edge, the slicer's output FIFO as the island near the east edge.
+The picture is the routed block of run R07, drawn by `flow/image.py` from
+the final DEF: cells and fill in blue, macros in purple, signal wires on M4
+(green), M5 (orange, mostly the clock tree), M6 (grey) and M7 (red), ports in
+yellow. The coefficient macros stand at the west edge, the moment macros in
+mirrored pairs at the north edge, and the slicer's output FIFO is the
+island near the east edge.
 
 ## Targets and results
 
-The block is not signed off. Run R06c has passed the clock tree and global
-routing (no overflow), and its detailed routing was stopped in its second
-iteration for the landing, so no GDS and no full `signoff run` on a routed
-database exist yet. Timing below is from the flow's own estimates; figures that rest
-on the SRAMs' typical-only Liberty views are estimates too. The block is
-flat, so its flat timing is the run's timing.
+The block is not signed off. Run R07 (the scripts of commit 4a8b83a, on
+the RTL of c89cf1c) is routed with no violation, has a GDS, and has
+been through the whole `signoff run` on its routed database and GDS in
+both modes and at SS, TT and FF with extracted parasitics. Hold misses on
+one class of scan paths, the clock-pin slew and two port registers break
+the clock rules, and one scan-enable net and the scan outputs break the
+electrical rules; each stands in `signoff/pending` with its figure. The
+block is flat, so its flat timing is this run's timing. Figures that rest
+on the SRAMs' typical-only Liberty views (paths through a macro, power, IR
+drop) are estimates.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | WNS -3.9 ps after the tree's repair (placement parasitics); -142.8 ps, TNS -4.85 ns on global-route parasitics | run R06c, commit db59ed3 |
-| hold, SS and FF | 8 ps uncertainty | WNS -56 ps at SS after the tree's repair (169 endpoints); -91 ps at FF on global-route parasitics | run R06c |
-| clock tree | project bars: insertion at most 40% of the period, skew at most 10% | clk insertion 413 / 515 / 620 ps at SS (min, mean, max), skew 207 ps; nine in ten registers within 500 to 537 ps; hclk 137 ps, 2 ps | `make check-block` on the R06c tree |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | met in `func` and `shift` at SS, TT and FF | signoff `slack`, run R07 |
+| hold, SS and FF | 8 ps uncertainty | missed on splatter scan inputs: -9.1 ps at SS (1 endpoint), -33.1 ps at TT (14), -48.0 ps at FF (66) | signoff `slack`, run R07 |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | 6 of 16,209 clock pins over 60 ps (worst 156.6 ps); one port register 81.5 ps early at SS | signoff `clocks`, run R07 |
+| clock tree | project bars: insertion at most 40% of the period, skew at most 10% | clk insertion 326.6 / 426.3 / 537.3 ps at SS (min, mean, max), skew 210.7 ps at SS and 154.0 ps at FF; hclk 115.5 ps, 3.5 ps | `make check-block`, run R07 |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | one pin at 348.5 ps against 320 ps (scan-enable root); the eight `scan_out` ports unbuffered | signoff `electrical`, run R07 |
 | flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit c89cf1c |
 | slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit c89cf1c |
 | slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit c89cf1c |
-| size | 100,000 cells in the locked limits (1.5 times allowed) | 100,860 cells synthesized; signoff `size` passes | run R06c |
-| outline | 1.4:1, 53% at the first synthesis | die 305.424 x 218.16 um; 53.2% at the start, 53.8% after the tree | flow/config.mk; `make check-block` |
-| SLVT share | at most 28% of cells | 0.60% (667 of 110,463) after the tree | `make check-block`, run R06c |
-| signal layers | M1 to M7, M8 and M9 power | routing on M2 to M7, upper clock tree on M5 to M7; global route 0 overflow | run R06c |
-| static IR drop | at most 3% per rail | not run | |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, commit c89cf1c |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (default draw) | signoff `mutants`, commit c89cf1c |
-| equivalence, structure, crossings | pass | all pass | signoff on the R06c tree database |
-| scan chains | every chain shifts | 8 chains, 16,199 flops, all pass | `make check-scan-shift` on the R05a tree database |
-| control outputs after reset | never unknown | pass | `make check-xprop`, commit f72a77e |
-| sign-off | SIGNOFF PASS | not run on a routed database; the open items stand in `signoff/pending` | |
+| size | 100,000 cells in the locked limits (1.5 times allowed) | 100,860 cells synthesized, 114,057 placed (buffers and clock tree included) | signoff `size`, run R07 |
+| outline | 1.4:1, 53% at the first synthesis | die 305.424 x 218.16 um; 53.2% at the start, 54.2% routed | flow/config.mk; `make check-block`, run R07 |
+| SLVT share | at most 28% of cells | 0.71% (808 of 114,057) | `make check-block`, run R07 |
+| signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, clock tree on M5 to M7; detailed routing ends with 0 violations | run R07; signoff `routing` |
+| static IR drop | at most 3% per rail | 0.58% on VDD, 0.53% on VSS (estimate, 61.2 mW on the workload) | signoff `ir` and `power`, run R07 |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC: 258 rules, nothing outside the 20 rule classes that stock blocks break too (73,065 markers there, not judged), on 137 of the die's 682 windows; LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck); signoff's antenna check has nothing to judge on ASAP7, and the flow's check after routing found no violation | signoff `drc`, `lvs`, `antenna`, run R07 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R07 (on the RTL of c89cf1c) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `mutants`, run R07 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | signoff, run R07 |
+| netlist against RTL | pass | open: 151 solver registers differ over random cycles, 535 undecided, and the six moment-SRAM clock pins unmatched (they hang on cloned gates); all items passed on R05a before the gate hooks | signoff `rtl`, run R07 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written (`make views`, Liberty at SS and FF in sessions of their own) | run R07 |
+| scan chains | every chain shifts | 8 chains, 16,199 flops, all pass on the final netlist | `make check-scan-shift`, run R07 |
+| control outputs after reset | never unknown | pass | `make check-xprop`, RTL of c89cf1c |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, rtl, slack, clocks, electrical and sdc open, every miss in `signoff/pending`; record passes against `runs/signoff.csv` | `signoff run`, run R07 (second run, with the pending list of this commit) |
 
 ## RTL freeze
 
@@ -64,36 +75,43 @@ Closed:
 * the specification with its bit-exact arithmetic, the interface
   specification and the design review table (`doc/`);
 * the reference model and its cases, the full RTL at six guide bins, and a
-  self-checking testbench of twelve runs that passes bit-exactly, with
-  coverage and mutants in CI;
+  self-checking testbench that passes bit-exactly, with coverage and
+  mutants in CI;
 * constraints for `func` and `shift`, the synthesis script, the floorplan,
   pins, power grid, scan swap and stitching, placement, the clock-gate
-  merge and clone hooks, and the clock tree with the SRAM clock pins behind
-  buffers of their own (`flow/`);
-* one level of clock gating: 108 synthesized gates moved onto the ungated
-  clock, every gate split into clones of at most 64 registers within 40 um,
-  and the tree built without insertion-delay balancing (`runs/r06`);
-* clock-domain crossings: `signoff` crossings passes on the R06c tree;
-* the project's own checks: scan shift through every chain on a netlist,
-  the four-state reset check in Icarus, and the block check of outline,
-  utilization, SLVT share, skew and insertion delay, each shown failing on
-  a bad input (`scripts/`).
+  merge and clone hooks, the clock tree with the SRAM clock pins behind
+  buffers of their own, and the repair after global routing (`flow/`);
+* the first routed database and GDS (run R07): detailed routing with no
+  violation, setup met in both modes at every corner, static IR drop under
+  0.6% (estimate), and `signoff` passing placement, macros, grid, routing,
+  DRC, LVS, parasitics, corners, power, IR, equivalence, structure,
+  crossings, the gate-level bench and the record of its figures;
+* the project's own checks: scan shift through every chain on the final
+  netlist, the four-state reset check in Icarus, and the block check of
+  outline, utilization, SLVT share, skew and insertion delay, each shown
+  failing on a bad input (`scripts/`).
 
 Open (each in `signoff/pending` with its figure):
 
-* detailed routing of R06c was stopped for the landing in its second
-  iteration (25,031 violations after the first pass, 2,690 after the
-  first repair iteration, about two hours in); fill, GDS, the hand-off
-  views and the full `signoff run` in both modes and corners are not done
-  (`make signoff` is written but has not completed once);
-* timing: on global-route parasitics R06c misses setup by 142.8 ps (TNS
-  -4.85 ns) and hold by 91 ps at FF. The stock repair after global routing
-  stalled (`runs/r06`), so these go to a scripted repair of the routed
-  database, which is not written yet;
+* hold misses on the splatter's scan inputs, -48.0 ps at FF on 66
+  endpoints. The capturing registers sit at the end of long leaf nets of
+  the tree, and the repair after global routing stopped at its buffer
+  bound. `make eco` (`flow/eco_timing.tcl`) repairs the routed database with
+  the sign-off run's parasitics and also buffers the scan outputs and the
+  scan-enable root. Its first round closed hold in the flow's timing but
+  was stopped in detailed routing for the landing, so no ECO database
+  exists yet and `make signoff` does not include it (`runs/r07_first_routed.rst`);
 * the clock tree is still deeper and wider than the project's own bars
-  (insertion 413 to 620 ps at SS against 377 ps, skew 207 ps against 94 ps
-  on the R06c tree). Nine in ten registers arrive within 37 ps of each
-  other; the spread is in a few groups and in the ungated registers;
+  (insertion up to 537 ps at SS against 377 ps, skew 211 ps against
+  94 ps), six leaf nets break the 60 ps clock-pin slew at TT, and the port
+  gates' own reset synchronizer is clocked 81.5 ps ahead of the port
+  registers' mean;
+* the scan outputs have no port buffer and the scan-enable root net is
+  28 ps over its slew limit in the routed base database;
+* `signoff` `rtl` does not match the final netlist to the RTL on part of
+  the solver and on the moment SRAMs' clock pins, although the final
+  netlist is proved equal to the synthesized one and the gate-level bench
+  passes on it; the cause is not yet analysed;
 * the locked limits give `hresetn` no port budget. AHB-Lite releases it on
   an `hclk` edge and the address-phase registers use it as a synchronous
   reset, so the SDC gives it the AHB-Lite input budget of 1.25 ns, which the
@@ -108,7 +126,9 @@ Open (each in `signoff/pending` with its figure):
   before commit c89cf1c and has not been repeated;
 * no bench run forces the two core reset synchronizers to release on
   different edges (design review row R8);
-* CI takes about an hour, over the 20-minute aim.
+* CI takes about 45 minutes, over the 20-minute aim; `make signoff` has
+  not run from a clean checkout in one piece (R07 was built stage by stage,
+  see its record).
 
 ## Repository
 
@@ -147,7 +167,7 @@ bad configuration), the block check's failure test, and `signoff run
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
-the results repeat), the views
+the results repeat; detailed routing alone takes about three hours), the views
 (LEF, Liberty for each corner, netlist, SPEF), `signoff run` on every
 check, and the own checks (`check-scan-shift`, `check-xprop`,
 `check-block`).
