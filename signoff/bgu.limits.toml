@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                     # twice the planned 50,000, since synthesis settings alone move the count by half
+cells = 200000                     # twice the planned 100,000, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3.0                  # static drop on each rail
@@ -58,7 +58,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp", "irq"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp", "irq"]
 modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
@@ -77,6 +77,11 @@ load_ff = 10
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 305.424 x 218.16 um, 1.4:1 at 53% utilization, fixed at RTL freeze
+max = 66632
 
 # THROUGHPUT AND LATENCY
 [[goal]]
