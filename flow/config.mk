@@ -82,41 +82,57 @@ export MAX_ROUTING_LAYER = M7
 # The free area is only about 40% filled, so the target density keeps each
 # unit compact instead of spreading it over the whole core.
 export PLACE_DENSITY = 0.60
+# One site of padding on each side of every cell leaves room for pin access
+# on M1 and M2. Without it, R07's detailed routing began with 25,629
+# violations, mostly end-of-line, spacing and shorts on M2 and M3 among
+# abutting cells, and needed 3 h 12 min.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # TIMING REPAIR
-# Hold is repaired with 20 ps to spare, which covers the gap between the
-# flow's timing and sign-off's.
-export HOLD_SLACK_MARGIN = 20
+# After the tree, hold is repaired with 5 ps to spare on placement
+# parasitics, and again after global routing with better ones. At 20 ps,
+# 12,149 endpoints fell under the margin after R08's balanced tree, most of
+# them shift paths within one leaf that meet hold by 5 to 20 ps, and the
+# repair spent its bound of 5,625 buffers on them.
+export HOLD_SLACK_MARGIN = 5
 
 # CLOCK TREE
 # Before the tree is built, every clock gate with more than 64 registers is
-# split into clones near its registers, and each SRAM clock pin is put behind
-# a buffer of its own, so that the tree builder sees about 320 gates of
-# similar, shallow subtrees and balances the SRAMs with the registers.
-# Nearly every register sits behind a gate, so the gates' subtrees are
-# similar and the tree is built without insertion-delay balancing. With it,
-# the builder padded the gates from 286 to 707 ps and the registers spread
-# from 552 to 812 ps at SS; without it, they spread from 389 to 641 ps with
-# nine in ten between 476 and 531 ps (runs/r06). Timing is repaired in the
-# hook, once the constraints have been read again against the built tree, so
-# the stock repair is skipped. The tree is built in LVT.
+# split into clones near its registers, each SRAM clock pin is put behind a
+# buffer of its own, a strong buffer is put at the clk pin, and the trunk of
+# clk is built by our own script in four levels of strong SLVT buffers down to
+# the clock gates, the ungated registers and the SRAM buffers. The tree
+# builder builds only the subtrees below the gates (without insertion-delay
+# balancing, which misjudged them by up to 300 ps in R06) and the hclk tree.
+# After it, each leaf buffer is moved to the centre of its registers, leaves
+# that arrive early get delay buffers, and the scan chains are stitched again
+# leaf by leaf. Timing is repaired in the hook, once the constraints have been
+# read again against the built tree, so the stock repair is skipped. The tree
+# is built in SLVT (about 4% of the cells against the cap of 28%).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BGU_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL"
 
 # ROUTING
 # Clock nets route on M5 to M7, where the tree's wire estimate was made.
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 # The stock repair after global routing is skipped. Its hold repair has no
 # buffer bound, and in run R06c it took hold TNS from -12.2 to -0.24 ns (20
 # ps margin) in 15 minutes, then added buffers for another five without
 # moving it. The hook repairs slews, setup and bounded hold instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
+# On global-route parasitics R07's worst hold endpoint read 3.7 ps better than
+# sign-off's extraction (-44.3 against -48.0 ps at FF), so the repair after
+# global routing keeps 10 ps, under three times that gap. At 20 ps, 13,188
+# endpoints fell under the margin and the repair spent its bound on them.
+export GRT_HOLD_SLACK_MARGIN = 10

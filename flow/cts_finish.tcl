@@ -1,3 +1,6 @@
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+
 # TIMING AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which is
 # known only now, so the constraints are read again before repair.

@@ -6,7 +6,9 @@
 # there and balances it with the registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# The macro's clock pin and its wire take about 25 fF. A BUFx4f took 110 ps
+# there at SS, 80 ps more than the registers' leaves.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set clearance [expr {round(3.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -30,27 +30,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Each scan output gets a buffer of its own beside its pin. The chains are
-# stitched after placement's port buffering, so the last flop of each chain
-# drove its port directly.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} {
-    continue
-  }
-  set index [regsub -all {[^0-9]} [$port getName] {}]
-  set net [$port getNet]
-  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
-  set out_net [odb::dbNet_create $block scan_out_net_$index]
-  $port disconnect
-  $port connect $out_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
-}
-
 # The scan controls are freed for the slew repair, as after global routing.
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls

@@ -20,7 +20,7 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # Hold is bounded as after the tree. Reaching the bound ends the command with
 # RSZ-0060 but keeps the buffers.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 

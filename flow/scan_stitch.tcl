@@ -133,6 +133,7 @@ lappend chains [snake_order $fabric_flops]
 # STITCHING
 # Each scan input feeds the first flop, each QN feeds the next SI, and the
 # last QN takes over the scan output from the tie cell that held it low.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-6s %7s  %s" chain clock flops "first and last flop"]
 foreach flops $chains chain {0 1 2 3 4 5 6 7} {
@@ -154,7 +155,17 @@ foreach flops $chains chain {0 1 2 3 4 5 6 7} {
     $scan_out disconnect
     remove_tie $tied
   }
-  $scan_out connect $previous
+
+  # Port buffering ran before the chains existed, so each scan output gets
+  # its buffer here, at its pin.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
 
   set clock [expr {$chain < $core_chains ? "clk" : "hclk"}]
   puts $report [format "%-6d %-6s %7d  %s %s" $chain $clock [llength $flops] \
@@ -209,48 +220,12 @@ $root setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
 $root setPlacementStatus PLACED
 
 # TREE
-# The loads of the root are grouped by tile, each group under one buffer at
-# its loads' centre, and each level of buffers is grouped the same way in
-# larger tiles. A tile with more loads than the fanout allows is split from
-# west to east. Detailed placement legalizes the new buffers.
-proc buffer_tiles {parent loads tile fanout master prefix} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set groups [dict create]
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    set column [expr {int([$box xMin] / ($tile * $dbu))}]
-    set row [expr {int([$box yMin] / ($tile * $dbu))}]
-    dict lappend groups "$column $row" [list $iterm [$box xMin] [$box yMin]]
-  }
-  set inputs {}
-  set count 0
-  dict for {key members} $groups {
-    set members [lsort -integer -index 1 $members]
-    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
-      set part [lrange $members $first [expr {$first + $fanout - 1}]]
-      set x [expr {round([tcl::mathop::+ {*}[lmap item $part { lindex $item 1 }]] / double([llength $part]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap item $part { lindex $item 2 }]] / double([llength $part]))}]
-      set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$count]
-      set net [odb::dbNet_create $block ${prefix}_net_$count]
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $net
-      foreach item $part {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend inputs [$buffer findITerm A]
-      incr count
-    }
-  }
-  return $inputs
-}
+# The loads of the root are grouped by tile under buffers, and each level of
+# buffers is grouped the same way in larger tiles.
+source $::env(PROJECT_DIR)/flow/buffer_tiles.tcl
 
 set loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-foreach {tile fanout cell level} [list 16 32 BUFx4f 1 48 12 BUFx6f 2 160 8 BUFx12f 3] {
+foreach {tile fanout cell level} [list 16 32 BUFx4f 1 48 12 BUFx6f 2 160 8 BUFx12f 3 320 4 BUFx12f 4] {
   set loads [buffer_tiles $root_net $loads $tile $fanout [$db findMaster ${cell}_ASAP7_75t_$vt] scan_enable_$level]
   utl::info FLW 135 "scan enable level $level: [llength $loads] buffers"
 }

@@ -1,0 +1,36 @@
+# CLOCK TRUNK
+# The tree builder spreads the gates and ungated registers of clk over a
+# binary tree of eight buffer levels, about 30 ps each at SS, so every gate's
+# clock pin sat 310 ps after the port before its own subtree began. The trunk
+# is built here instead, in four levels of strong buffers grouped by tile:
+# taps of at most twelve gates, registers or SRAM clock buffers within 24 um,
+# buffers over 80 um and 160 um tiles, and one root at the centre, driven by
+# the clk port buffer. No buffer then drives more than about 100 um of wire.
+# The tree builder builds only the subtrees below the clock gates, and the
+# hclk tree.
+source $::env(PROJECT_DIR)/flow/buffer_tiles.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_net [$block findNet clk_tree]
+set trunk_loads [lmap iterm [$tree_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+set loads $trunk_loads
+foreach {tile fanout cell level} {24 12 BUFx12f 1 80 8 BUFx16f 2 160 4 BUFx16f 3 320 8 BUFx24 4} {
+  set loads [buffer_tiles $tree_net $loads $tile $fanout [$db findMaster ${cell}_ASAP7_75t_SL] clk_trunk_$level]
+  utl::info FLW 155 "clk trunk level $level: [llength $loads] buffers"
+}
+foreach net [$block getNets] {
+  if {[string match clk_trunk_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# The tree builder takes the nets below the clock gates, and hclk.
+set subtree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend subtree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend subtree_nets [[[$block findBTerm hclk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$subtree_nets}"
+utl::info FLW 156 "clock tree builder: [llength $subtree_nets] nets below the trunk"
