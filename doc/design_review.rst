@@ -29,7 +29,9 @@ the covering test or run does not exist or has not passed yet.
        moment row.
      - Floorplan script and the CI floorplan check (positions, orientations,
        inside the core, no overlap); placed layout picture.
-     - Floorplan check passed on the placed database of run R04 (commit 916b582)
+     - Floorplan check passed on the placed database of R04 (commit 916b582);
+       placement and macro checks passed on the routed database in the
+       sign-off run of R07
    * - 2
      - Pair P updates bins 3 and 4, the next pair Q in the same cell bins 2
        and 3. Q's ``b + 1`` matches P's first slot, whose sum Q's ``b``
@@ -39,7 +41,7 @@ the covering test or run does not exist or has not passed yet.
        ``b + 1`` only from the held ``b + 1``; otherwise the macro is read.
      - Testbench run ``random`` on case ``random_a`` (guide one bin up and
        down inside a cell), bit-exact; run ``flat`` for same-bin forwarding.
-     - Bench passed (commit 0b5596c)
+     - Bench and gate-level bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - 3
      - Only the solver cleared a cell, so band 0 of the first frame after reset
        added onto the macros' power-up contents.
@@ -49,7 +51,9 @@ the covering test or run does not exist or has not passed yet.
      - Gate-level runs from random and all-ones memory starts; the four-state
        simulation; the reset runs of the testbench followed by a bit-exact
        frame.
-     - Bench reset runs passed (commit 0b5596c); gate-level and four-state runs not run yet
+     - Passed: bench reset runs and the gate-level bench from three random
+       starts and from all ones on the synthesized and final netlists, in
+       the sign-off run of R07 (RTL of c89cf1c); four-state check on the same RTL
    * - 4
      - At 240 x 60 on a 16 x 9 grid a band has about 1,600 pairs; reading 22
        moments one per slot and 72 multiplies a cell dropped the flat frame
@@ -59,7 +63,8 @@ the covering test or run does not exist or has not passed yet.
        measurement uses 60 x 60 cells, and the smallest band at which the
        solver keeps up is stated in the specification.
      - ``FIGURE flat_pair_clocks`` (goal at most 5.0); run ``shortband``.
-     - Passed: 5.00 clocks a pair; the short-band run stalled 13,020 cycles and passed (commit 0b5596c)
+     - Passed in the sign-off run of R07 (RTL of c89cf1c): 5.00 clocks a
+       pair, and the short-band run stalled 15,210 cycles
    * - 5
      - ``rst_n`` falls 300 ps after an edge with ``pair_tvalid`` and
        ``pair_tready`` high; with only synchronous resets the ready stays high
@@ -72,7 +77,7 @@ the covering test or run does not exist or has not passed yet.
      - Testbench reset runs with an assertion that no handshake completes
        while the domain is in reset, and an access in the first cycle after
        each reset.
-     - Bench passed (commit 0b5596c)
+     - Bench reset runs passed in the sign-off run of R07 (RTL of c89cf1c)
    * - 6
      - With synchronous resets, a clock gate whose enable resets to 0 passes no
        edge, so flip-flops behind it never take their reset.
@@ -81,7 +86,8 @@ the covering test or run does not exist or has not passed yet.
        lasts at least four edges.
      - Four-state Icarus simulation (no control output unknown after reset);
        gate-level runs.
-     - Open: four-state and gate-level runs not run yet
+     - Passed: four-state check on the RTL of c89cf1c, gate-level bench on
+       the synthesized and final netlists in the sign-off run of R07
    * - 7
      - Start and done toggles misfire when one domain is reset alone: a false
        done, a frame nobody started, a lost start, and configuration written
@@ -92,7 +98,7 @@ the covering test or run does not exist or has not passed yet.
        write itself and configuration writes refused from then on.
      - Testbench reset and register runs; the crossings check of the sign-off
        run.
-     - Bench passed (commit 0b5596c); crossings check not run yet
+     - Bench and crossings check passed in the sign-off run of R07 (RTL of c89cf1c)
    * - 8
      - OpenROAD's scan insertion cannot use the kit's scan flip-flops, which
        have only an inverted output and no test description.
@@ -101,15 +107,23 @@ the covering test or run does not exist or has not passed yet.
        stitches eight chains by placement.
      - Scan shift simulation through every chain on the final netlist; CI
        floorplan check counting the flip-flops in each chain.
-     - Chains stitched and counted by the floorplan check (R04); scan shift simulation not run yet
+     - Passed: scan shift through all eight chains (16,199 flip-flops) on the
+       final netlist of R07; chains counted by the floorplan check on the
+       placed database of R04
    * - 9
      - The kit's macro models OR each write into the old word, so no run can
        be bit-exact.
      - Serious
      - The project's own models of both macros with an overwriting write,
        named as the macros' models in every simulation.
-     - The testbench and gate-level runs with those models.
-     - Bench passed with the own models (commit 0b5596c); gate-level runs not run yet
+     - The testbench and gate-level runs with those models; the model check
+       ``check-sram-models``, which writes a word and then its inverse to the
+       same address of each model and reads back the second.
+     - Bench and gate-level bench passed with the project's models in
+       the sign-off run of R07 (RTL of c89cf1c). ``check-sram-models``
+       passed on both models, and ``check-sram-models-fail`` showed it failing
+       on copies with the kit's OR write. Neither CI nor ``make signoff``
+       runs it yet
    * - 10
      - Column sets drawn apart from the bin select send 2,496 bits across the
        slicer band, about 93% of the M4 and M6 tracks.
@@ -117,14 +131,16 @@ the covering test or run does not exist or has not passed yet.
      - Column sets, bin-select muxes and guide interpolation sit together next
        to the coefficient pins, so about 600 bits travel east.
      - Global-route congestion map and overflow of the first routed run.
-     - Open: no routed run yet; a scratch global route of an earlier placement finished with no overflow
+     - Passed: global routing of R06c, which R07 continued, ended with no
+       overflow (M4 at 10.0% and M6 at 9.2% of their resources), and detailed
+       routing of R07 with no violation. No congestion map was drawn
    * - 11
      - Luma 1023 gave ``t = 448``, so bin ``b + 1`` reached bin 8.
      - Minor
      - ``t`` saturates at ``64 * (GUIDE_BINS - 1) - 1`` in the splatter, the
        slicer and the model.
      - Cases ``random_a`` and ``white`` (R = G = B = 1023 in both passes).
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - 12
      - About 9,000 scan flip-flops alone take about 3,300 um2, so the cell
        area estimate of 6,000 um2 was low.
@@ -140,7 +156,10 @@ the covering test or run does not exist or has not passed yet.
        moves only the read pointer, the count and the output register.
      - Placed and signed-off timing of ``sliced_tready``; run with random
        ready patterns.
-     - Random ready runs passed (commit 0b5596c); after global placement sliced_tready has +21.8 ps (R03C); sign-off timing not run yet
+     - Random ready runs passed in the sign-off run of R07 (RTL of c89cf1c);
+       setup met on every path in both modes at SS, TT and FF (worst
+       +5.6 ps) on the routed database. The slack of ``sliced_tready`` alone
+       was not recorded; it was +21.8 ps after global placement (R03C)
    * - 14
      - 3,600 pairs x 64 x 16,352 exceeds 2^31; a signed accumulator
        overflows.
@@ -148,7 +167,7 @@ the covering test or run does not exist or has not passed yet.
      - Moments are unsigned and a cell holds at most 4,096 pairs (``CW`` and
        ``CH`` at most 64).
      - Case ``white`` (4,096 pairs at weight 64, largest ``1023 * R'`` sum).
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R1
      - After an 8-cycle stall of ``sliced_tready`` eight pixels stay queued
        while input and output both move one pixel a clock, so every later
@@ -158,7 +177,8 @@ the covering test or run does not exist or has not passed yet.
        is granted only while that count stays at 20 or less.
      - Backpressure run asserting at most 20 pixels held and the latency bound
        after a stall.
-     - Bench passed, at most 20 pixels held (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c), at most 20
+       pixels held
    * - R2
      - A dark flat cell (input 5, output 10, 3,600 pairs at weight 62) rounds
        ``R * R`` to 0 and gives a negative last pivot at ``L = 2^16``.
@@ -167,7 +187,7 @@ the covering test or run does not exist or has not passed yet.
        rounding error of ``2 N`` in spectral norm.
      - Model test of the dark flat cell with and without the bound; case
        ``random_b`` bit-exact.
-     - Model test and bench passed (commit 0b5596c)
+     - Model test passed (commit 0b5596c); bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R3
      - A core reset of four edges during a frame ends before the fabric side
        drops the request, so the core sees a rise and starts a frame that
@@ -176,7 +196,7 @@ the covering test or run does not exist or has not passed yet.
      - The core's request synchronizer and edge flip-flop reset to 1, so a
        frame starts only on a request seen low after the reset.
      - Reset run with a four-edge core reset while the request is high.
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R4
      - A fabric reset during a frame clears busy, so a second start collides
        with the running frame.
@@ -184,7 +204,7 @@ the covering test or run does not exist or has not passed yet.
      - The core's active level is synchronized into ``hclk`` by flip-flops that
        reset to 1; busy stays high and writes are refused until it falls.
      - Fabric reset run: ``BUSY`` and refused writes during the old frame.
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R5
      - The first AHB transfer in the cycle after ``hresetn`` rises is
        acknowledged while the internal synchronized reset still holds the
@@ -194,7 +214,7 @@ the covering test or run does not exist or has not passed yet.
        ``hreadyout`` stays low in the data phase until the internal reset has
        ended.
      - Fabric reset run with a write in the first cycle after the reset.
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R6
      - After a core reset in mid-pass the source keeps sending its old frame,
        and a counter-based sequencer takes the remainder as the top of the new
@@ -204,7 +224,7 @@ the covering test or run does not exist or has not passed yet.
        ``tuser`` set.
      - Core reset runs in both passes with the source continuing its frame,
        then a bit-exact frame.
-     - Bench passed (commit 0b5596c)
+     - Bench passed in the sign-off run of R07 (RTL of c89cf1c)
    * - R7
      - With the unit gates behind the pass gates and synthesized gates behind
        both, a solver register sits behind three gates and three trees
@@ -228,6 +248,9 @@ the covering test or run does not exist or has not passed yet.
        chains may now release one edge apart, which is harmless because no
        ready or valid can rise before a frame starts, and a start takes more
        than two cycles to cross.
-     - Crossings check of the sign-off run; reset runs of the bench. No bench
-       run forces the two chains apart.
-     - Crossings and bench passed (routed R07 database, RTL of c89cf1c)
+     - Crossings check of the sign-off run; reset runs of the bench; the
+       reset release check, which holds one chain an edge longer than the
+       other, in both orders, during the bench's core reset runs.
+     - Crossings and bench passed (routed R07 database, RTL of c89cf1c).
+       Reset release check passed in both orders on the RTL of c89cf1c; no
+       make target runs it yet

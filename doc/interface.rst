@@ -105,7 +105,9 @@ in which its data is checked, because ``hreadyout`` leaves a flip-flop and the
 write data arrives only in the data phase. Every other transfer takes no wait
 state. A refused transfer gets the two-cycle ERROR response (``hreadyout`` low
 with ``hresp`` high, then both high), after the wait state where there is one,
-and changes nothing. A transfer is refused when:
+and changes nothing. During an ERROR response ``hrdata`` holds the data of the
+last read that completed with OKAY, or 0 if none has completed since the last
+fabric reset. A transfer is refused when:
 
 * ``hsize`` is not 2;
 * it writes ``GRID``, ``CELL``, ``FCELL``, ``X_RECIP``, ``Y_RECIP`` or

@@ -9,21 +9,21 @@ trial netlist's result: the placed worst setup slack at SS is -14.5 ps, within
 and before any ``repair_timing``; the macro paths rest on the SRAMs'
 typical-only views derated by 10% and are estimates.
 
-=================================  =====================================
-figure                             value
-=================================  =====================================
-synthesized cells                  101,079 (``GUIDE_BINS = 6``)
+==================================  =====================================
+figure                              value
+==================================  =====================================
+synthesized cells                   101,079 (``GUIDE_BINS = 6``)
 placed standard cells (core class)  106,720, taps and repair buffers included
-threshold mix                      LVT 36.1%, RVT 63.9%, SLVT 1 cell
-placed area                        33,596 um2, 52.2% of the core
-setup WNS / TNS, SS                -14.5 ps / -17.2 ps, three endpoints
-hold WNS, ideal clocks             -6.3 ps
-scan chains                        seven in ``clk`` of 2,290 or 2,291
-                                   flops, one in ``hclk`` of 165
-=================================  =====================================
+threshold mix                       LVT 36.1%, RVT 63.9%, SLVT 1 cell
+placed area                         33,596 um2, 52.2% of the core
+setup WNS / TNS, SS                 -14.5 ps / -17.2 ps, three endpoints
+hold WNS, ideal clocks              -6.3 ps
+scan chains                         seven in ``clk`` of 2,290 or 2,291
+                                    flops, one in ``hclk`` of 165
+==================================  =====================================
 
 The three failing endpoints, from our OpenSTA pass over ``3_place.odb``
-(``build/lead/sta/excerpt.tcl`` in the run's scratch area, not committed):
+(``build/scratch/sta/excerpt.tcl`` in the run's scratch area, not committed):
 
 ::
 

@@ -54,3 +54,68 @@ check-xprop-fail:
 	else \
 	  echo "check-xprop-fail: the flop without reset was not found: FAIL"; exit 1; \
 	fi
+
+# The two core reset synchronizers, the core's own and the port gates' copy,
+# released one clk edge apart in both orders.
+RELEASE_FAIL_RTL := $(OWN_CHECKS_WORK)/release-fail-rtl
+RELEASE_FAIL_LOG := $(OWN_CHECKS_WORK)/release-fail.log
+
+.PHONY: check-reset-release check-reset-release-fail
+
+check-reset-release:
+	FLOW_HOME=$(FLOW_HOME) RELEASE_RTL=$(XPROP_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release \
+	  $(PROJECT_DIR)/tb/reset_release.sh
+
+# A copy of the RTL whose pair ready is high in reset. The check must report
+# the ready while the core logic is in reset.
+check-reset-release-fail:
+	rm -rf $(RELEASE_FAIL_RTL)
+	mkdir -p $(RELEASE_FAIL_RTL)
+	cp $(XPROP_RTL)/*.sv $(RELEASE_FAIL_RTL)/
+	sed -f $(FAULTS)/pair_ready_reset_high.sed $(XPROP_RTL)/bgu_splat_front.sv > $(RELEASE_FAIL_RTL)/bgu_splat_front.sv
+	! cmp -s $(XPROP_RTL)/bgu_splat_front.sv $(RELEASE_FAIL_RTL)/bgu_splat_front.sv
+	@status=0; FLOW_HOME=$(FLOW_HOME) RELEASE_RTL=$(RELEASE_FAIL_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release-fail \
+	  $(PROJECT_DIR)/tb/reset_release.sh > $(RELEASE_FAIL_LOG) 2>&1 || status=$$?; \
+	cat $(RELEASE_FAIL_LOG); \
+	if [ $$status -ne 0 ] && grep -q 'core logic in reset' $(RELEASE_FAIL_LOG); then \
+	  echo "check-reset-release-fail: the ready in reset was found: PASS"; \
+	else \
+	  echo "check-reset-release-fail: the ready in reset was not found: FAIL"; exit 1; \
+	fi
+
+# Both SRAM models must overwrite the old word on a write.
+SRAM_MODELS := $(PROJECT_DIR)/tb/models
+SRAM_WORK := $(OWN_CHECKS_WORK)/sram-models
+SRAM_FAIL_WORK := $(OWN_CHECKS_WORK)/sram-models-fail
+SRAM_FAIL_LOG := $(OWN_CHECKS_WORK)/sram-models-fail.log
+
+.PHONY: check-sram-models check-sram-models-fail
+
+check-sram-models:
+	rm -rf $(SRAM_WORK)
+	mkdir -p $(SRAM_WORK)
+	iverilog -g2012 -o $(SRAM_WORK)/test $(PROJECT_DIR)/tb/sram_model_test.sv \
+	  $(SRAM_MODELS)/fakeram_256x128.v $(SRAM_MODELS)/fakeram7_2048x39.v
+	vvp -n $(SRAM_WORK)/test > $(SRAM_WORK)/test.log 2>&1; status=$$?; \
+	cat $(SRAM_WORK)/test.log; \
+	[ $$status -eq 0 ] && grep -q '^sram model check: PASS$$' $(SRAM_WORK)/test.log
+
+# Copies of both models with the kit's write, which ORs into the old word. The
+# check must report both models, not fail to build.
+check-sram-models-fail:
+	rm -rf $(SRAM_FAIL_WORK)
+	mkdir -p $(SRAM_FAIL_WORK)
+	for model in fakeram_256x128 fakeram7_2048x39; do \
+	  sed -f $(FAULTS)/sram_or_write.sed $(SRAM_MODELS)/$$model.v > $(SRAM_FAIL_WORK)/$$model.v; \
+	  ! cmp -s $(SRAM_MODELS)/$$model.v $(SRAM_FAIL_WORK)/$$model.v || exit 1; \
+	done
+	iverilog -g2012 -o $(SRAM_FAIL_WORK)/test $(PROJECT_DIR)/tb/sram_model_test.sv \
+	  $(SRAM_FAIL_WORK)/fakeram_256x128.v $(SRAM_FAIL_WORK)/fakeram7_2048x39.v
+	@status=0; vvp -n $(SRAM_FAIL_WORK)/test > $(SRAM_FAIL_LOG) 2>&1 || status=$$?; \
+	grep -E '^(fakeram|sram model check)' $(SRAM_FAIL_LOG) | grep -v ' word '; \
+	if [ $$status -ne 0 ] && grep -q '^fakeram_256x128: a second write replaces the first: FAIL$$' $(SRAM_FAIL_LOG) \
+	  && grep -q '^fakeram7_2048x39: a second write replaces the first: FAIL$$' $(SRAM_FAIL_LOG); then \
+	  echo "check-sram-models-fail: the OR write was found in both models: PASS"; \
+	else \
+	  echo "check-sram-models-fail: the OR write was not found: FAIL"; exit 1; \
+	fi

@@ -787,6 +787,22 @@ module bgu_tb;
       hresp || !hreadyout |-> ahb_data_phase)
     else fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", hreadyout, hresp));
 
+  // READ DATA DURING ERROR
+  logic read_phase = 1'b0;                     // a read of the block is in its data phase
+  logic [31:0] read_last = '0;                 // data of the last read that completed with OKAY
+
+  always @(posedge hclk) begin : error_read_data
+    if (!hresetn) begin
+      read_phase <= 1'b0;
+      read_last <= '0;
+    end else begin
+      if (armed && hresp && hrdata !== read_last)
+        fail($sformatf("hrdata %h during an ERROR response, expected %h from the last read", hrdata, read_last));
+      if (read_phase && hready && !hresp) read_last <= hrdata;
+      if (hready) read_phase <= hsel && htrans[1] && !hwrite;
+    end
+  end
+
   // RESETS
   task automatic reset_both();
     #0.1;
@@ -1425,6 +1441,17 @@ module bgu_tb;
     ahb_write(ADDR_IRQ_STATUS, DONE, 1'b0, "clear DONE");
     expect_irq_follows(1'b1, 1'b0, "clear DONE");
     ahb_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both clears");
+
+    // refused read as the first transfer after a fabric reset
+    @(posedge hclk);
+    #(AHB_DRIVE_NS);
+    hresetn = 1'b0;
+    repeat (RELEASE_EDGES) @(posedge hclk);
+    #(AHB_DRIVE_NS);
+    hresetn = 1'b1;
+    op_add(1'b0, ADDR_ID, 32'h0, 1'b1, 1'b0, 32'h0, 3'd0);
+    op_read_word(ADDR_ID, ID_VALUE);
+    ahb_run("refused read after hresetn", 1'b1, 1'b1);
 
     // In scan_mode the resets bypass their synchronizers. With scan_en low the block
     // must still reset, show a core reset in STATUS and keep its registers.
