@@ -10,7 +10,27 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # extracted.
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine {*}$synth_args
+synth -run :coarse {*}$synth_args
+
+# The coarse steps of synth follow without fsm, and memory does not widen.
+# A widened register array or a recoded state register keeps the RTL's
+# names on other bits (cell_slot[1][0]_reg held cell_slot[8][0]), so the
+# check of the netlist against the RTL paired the wrong registers (run R09).
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
