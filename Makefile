@@ -18,21 +18,34 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
   signoff final views signoff-run eco own-checks routed-image ci-block-fail
 
 # CI
-# The model's tests, the function checks of the sign-off tool (lock, design,
-# bench, coverage, mutants), the four-state reset check, then the flow
-# through placement with its own checks and the early sign-off run on the
-# placed database.
-ci: test-model function check-xprop check-xprop-fail flow check-floorplan-fail ci-block-fail early
+# The sign-off tool's function checks and the simulation checks run beside
+# the flow, which stops after global placement. The checks on the placed
+# database then run together. Output is grouped by target.
+CI_JOBS := 6
+GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+FUNCTION_OUT := $(PROJECT_DIR)/build/signoff/function
+EARLY_OUT := $(FLOW_WORK)/signoff-early
+
+.PHONY: ci-checks ci-placed
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: test-model function check-xprop check-xprop-fail check-reset-release check-reset-release-fail \
+  check-sram-models check-sram-models-fail ci-placed
+
+ci-placed: flow
+	$(MAKE) check-floorplan check-floorplan-fail ci-block-fail early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 function:
-	signoff run signoff/bgu.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/bgu.toml -j 6 --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
-# The block check's own failure test, on the placed database.
+# The block check's own failure test, on the globally placed database.
 ci-block-fail:
-	$(MAKE) check-block-fail BLOCK_ODB=$(PLACED_ODB)
+	$(MAKE) check-block-fail BLOCK_ODB=$(GLOBAL_PLACED_ODB) BLOCK_WORK=$(FLOW_WORK)/check-block
 
 synth:
 	$(ORFS) synth
@@ -43,12 +56,15 @@ floorplan:
 place:
 	$(ORFS) place
 
-# Through global and detailed placement, then the floorplan, scan and
-# constraint checks that CI holds the placed design to. The placement step
-# itself stops on an unconnected supply or an unconstrained endpoint.
+# Through global placement with the scan chains stitched, then the log check.
+# The stock timing reports of each stage are skipped, because nothing here
+# reads them and they cost about four minutes at this size. A flow folder
+# built this way therefore lacks the floorplan and global placement reports.
+# ORFS runs with one job, since its rules for the SDC files do not hold
+# under make -j.
 flow:
-	$(ORFS) place
-	$(MAKE) check-flow-logs check-floorplan
+	$(ORFS) -j 1 SKIP_REPORT_METRICS=1 3_3_place_gp
+	$(MAKE) check-flow-logs
 
 # A constraint that matches nothing leaves an STA warning in some stage's log.
 # grep exits with 1 when nothing matches, and with 2 when it has no log.
@@ -58,32 +74,50 @@ check-flow-logs:
 	if [ $$status -ne 1 ]; then echo "check-flow-logs: no flow logs in $(FLOW_LOGS)"; exit 1; fi; \
 	echo "check-flow-logs: pass"
 
+# Cells are not legalized after global placement, so only those on a row site
+# are held to the macro halos, and the supply grid is checked without them.
+FLOORPLAN_CHECK := CHECK_LEGALIZED=0 openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
 check-floorplan:
-	CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(GLOBAL_PLACED_ODB) CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK)
+
+# Run the check and require it to fail with a message that contains the
+# text given.
+define expect_floorplan_failure
+@status=0; CHECK_ODB=$(1) CHECK_CONFIG=$(2) $(FLOORPLAN_CHECK) > $(CHECK_BAD)/check.log 2>&1 || status=$$?; \
+if [ $$status -eq 0 ] || ! grep -m 1 "^FAIL .*$(3)" $(CHECK_BAD)/check.log; then \
+  cat $(CHECK_BAD)/check.log; echo "check-floorplan-fail: '$(3)' was not reported"; exit 1; \
+fi
+endef
 
 # The check must reject a placed database whose last moment macro has moved
-# 2 um off the east edge, and a configuration that lets signals onto M8.
+# 2 um off the east edge, one in which a cell has lost VDD with the rule that
+# would connect it again, and a configuration that lets signals onto M8.
 CHECK_BAD := $(FLOW_WORK)/check-floorplan-fail
 check-floorplan-fail:
 	mkdir -p $(CHECK_BAD)
 	printf '%s\n' \
-	  'read_db $(PLACED_ODB)' \
+	  'read_db $(GLOBAL_PLACED_ODB)' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { set moved $$inst } }' \
 	  '$$moved setPlacementStatus PLACED' \
 	  '$$moved setLocation [expr {[[$$moved getBBox] xMin] - 2000}] [[$$moved getBBox] yMin]' \
 	  'write_db $(CHECK_BAD)/moved_macro.odb' > $(CHECK_BAD)/move_macro.tcl
+	printf '%s\n' \
+	  'read_db $(GLOBAL_PLACED_ODB)' \
+	  'foreach rule [[ord::get_db_block] getGlobalConnects] { if {[[$$rule getNet] getName] eq "VDD"} { odb::dbGlobalConnect_destroy $$rule } }' \
+	  'foreach inst [[ord::get_db_block] getInsts] { set pin [$$inst findITerm VDD]; if {$$pin ne "NULL" && [$$pin getNet] ne "NULL"} { $$pin disconnect; break } }' \
+	  'write_db $(CHECK_BAD)/lost_supply.odb' > $(CHECK_BAD)/lose_supply.tcl
 	openroad -no_init -exit $(CHECK_BAD)/move_macro.tcl
-	! CHECK_ODB=$(CHECK_BAD)/moved_macro.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	openroad -no_init -exit $(CHECK_BAD)/lose_supply.tcl
 	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' \
 	  $(PROJECT_DIR)/flow/config.mk > $(CHECK_BAD)/config.mk
-	! CHECK_ODB=$(PLACED_ODB) CHECK_CONFIG=$(CHECK_BAD)/config.mk \
-	  openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
-	@echo "check-floorplan-fail: both bad inputs were rejected"
+	$(call expect_floorplan_failure,$(CHECK_BAD)/moved_macro.odb,$(PROJECT_DIR)/flow/config.mk,is not flush with the east core edge)
+	$(call expect_floorplan_failure,$(CHECK_BAD)/lost_supply.odb,$(PROJECT_DIR)/flow/config.mk,is not on VDD)
+	$(call expect_floorplan_failure,$(GLOBAL_PLACED_ODB),$(CHECK_BAD)/config.mk,MAX_ROUTING_LAYER is M8)
+	@echo "check-floorplan-fail: the moved macro, the lost supply and the M8 setting were rejected"
 
 early:
-	signoff run signoff/bgu.toml -j 6 --early $(PLACED_ODB) --out build/flow/signoff-early
+	signoff run signoff/bgu.toml -j 6 --early $(GLOBAL_PLACED_ODB) --out $(EARLY_OUT)
 
 # Layout picture of the placed design, drawn by KLayout from a DEF.
 image:
@@ -93,14 +127,20 @@ image:
 	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
 
 # SIGN-OFF BUILD
-# Every result from a clean checkout: the flow to GDS, the hand-off views,
-# the sign-off run in both modes and corners, and the project's own checks.
-# It takes hours, so it runs outside CI. make -k runs every check even when
-# an earlier one fails.
+# Every result from a clean checkout: the flow to GDS, the timing ECO on the
+# routed database, the hand-off views of the ECO database, the sign-off run
+# in both modes and corners, and the project's own checks. It takes hours,
+# so it runs outside CI. make -k runs every check even when an earlier one
+# fails.
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/bgu
+SIGNOFF_VARIANT := eco
+SIGNOFF_RESULTS := $(FLOW_WORK)/results/asap7/bgu/$(SIGNOFF_VARIANT)
 
-signoff: final views
-	$(MAKE) -k signoff-run own-checks routed-image
+signoff: final
+	$(MAKE) eco
+	$(MAKE) views VIEW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) -k signoff-run own-checks routed-image \
+	  SCAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb BLOCK_ODB=$(SIGNOFF_RESULTS)/6_final.odb
 
 # Placement keeps the config's six threads, at which it repeats exactly. The
 # clock tree and routing run at twelve, also fixed, and take most of the time.
@@ -113,40 +153,44 @@ final:
 
 # Each corner's timing view is written in a session of its own, because with
 # both corners loaded the fast view takes the slow delays.
+VIEW_VARIANT := base
+VIEW_RESULTS := $(FLOW_WORK)/results/asap7/bgu/$(VIEW_VARIANT)
 views:
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	@ls -l $(FLOW_RESULTS)/bgu.lef $(FLOW_RESULTS)/bgu_slow.lib $(FLOW_RESULTS)/bgu_fast.lib \
-	  $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) do-generate_abstract CORNERS=fast
+	@ls -l $(VIEW_RESULTS)/bgu.lef $(VIEW_RESULTS)/bgu_slow.lib $(VIEW_RESULTS)/bgu_fast.lib \
+	  $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.gds
 
 signoff-run:
-	signoff run signoff/bgu.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/bgu.toml -j 8 -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # ECO
-# Setup and hold repair on the routed database with the sign-off run's
-# extracted parasitics, written as the flow variant eco and finished by the
-# stock report and GDS steps. The sign-off run then reads it with -D
-# variant=eco.
-# With the sign-off run's parasitics the flow reads the same hold slack as
-# sign-off (-47.97 ps at FF in R07), so the margin is small. At 20 ps, 13,143
-# endpoints fell under it and repair stopped at its bound of 2,427 buffers.
+# Setup and hold repair on the routed database with parasitics extracted by
+# the sign-off tool from the base database, written as the flow variant eco
+# and finished by the stock report and GDS steps. The sign-off run then reads
+# it with -D variant=eco. With those parasitics the flow reads the same hold
+# slack as sign-off (-47.97 ps at FF in R07), so the margin is small.
 ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
+ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/base-parasitics
 ECO_HOLD_MARGIN := 5
 
 eco:
+	signoff run signoff/bgu.toml -j 8 --only parasitics --out $(ECO_PARASITICS)
+	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_WORK)/6_0_base.sdc
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	cp $(FLOW_WORK)/reports/asap7/bgu/base/scan_chains.rpt $(FLOW_WORK)/reports/asap7/bgu/eco/
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_WORK)/6_1_fill.sdc $(ECO_WORK)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 
-own-checks: check-scan-shift check-xprop check-block
+own-checks: check-scan-shift check-xprop check-reset-release check-sram-models check-block
 
 routed-image:
-	IMAGE_WIRES=1 IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed.png \
+	IMAGE_WIRES=1 IMAGE_DEF=$(SIGNOFF_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed.png \
 	  klayout -zz -r $(PROJECT_DIR)/flow/image.py
 
 clean-flow:
@@ -154,3 +198,4 @@ clean-flow:
 
 include scripts/own_checks.mk
 include scripts/block_checks.mk
+include scripts/handoff.mk

@@ -56,5 +56,7 @@ Records:
 * ``r07_first_routed.rst``: the repair after global routing, the first
   routed database and GDS, the whole sign-off run on it, and the first
   timing ECO round.
+* ``r10_ci_time.rst``: CI's time by item, the flow cut after global
+  placement, and the floorplan check on a globally placed database.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
   --record`` on R07; the ``record`` check compares later runs with it.

@@ -184,11 +184,45 @@ foreach a $all_macros {
 }
 
 # KEEP-OUTS
+# Rows stop the halo short of every macro, so legalized cells keep out of it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $all_macros {
+    set keepout [$macro getBBox]
+    if {[$box xMin] < [$keepout xMax] + $halo_x && [$keepout xMin] - $halo_x < [$box xMax] &&
+        [$box yMin] < [$keepout yMax] + $halo_y && [$keepout yMin] - $halo_y < [$box yMax]} {
+      fail "row [$row getName] reaches into the halo of [$macro getName]" row
+    }
+  }
+}
+
+# Global placement leaves cells between the rows and some over the macros
+# until legalization, so a database checked with CHECK_LEGALIZED=0 holds only
+# the cells that sit on a row site (the taps) to the halos.
+set legalized [expr {![info exists ::env(CHECK_LEGALIZED)] || $::env(CHECK_LEGALIZED) ne "0"}]
+set row_origins [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_origins [$box yMin] [list [$box xMin] [[$row getSite] getWidth]]
+}
+set off_rows 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
+  set on_row 0
+  if {[dict exists $row_origins [$box yMin]]} {
+    lassign [dict get $row_origins [$box yMin]] row_x site_width
+    set on_row [expr {([$box xMin] - $row_x) % $site_width == 0}]
+  }
+  if {!$on_row} {
+    incr off_rows
+    if {$legalized} {
+      fail "[$inst getName] is not on a row site" offrow
+    }
+    continue
+  }
   foreach macro $all_macros {
     set keepout [$macro getBBox]
     if {[$box xMin] < [$keepout xMax] + $halo_x && [$keepout xMin] - $halo_x < [$box xMax] &&
@@ -196,6 +230,9 @@ foreach inst [$block getInsts] {
       fail "[$inst getName] lies within the halo of [$macro getName]" halo
     }
   }
+}
+if {!$legalized} {
+  puts "$off_rows cells are not legalized yet and are not held to the halos"
 }
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -242,6 +279,24 @@ foreach bterm [$block getBTerms] {
 }
 
 # SUPPLY AND SIGNAL LAYERS
+# Cells added after the grid take their supply pins from the stored rules
+# here, as the flow does after detailed placement, and every supply pin must
+# then be on VDD or VSS.
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected" supply
+    }
+  }
+}
+
 # Only the supply nets have shapes above M7, and signal nets none there.
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
@@ -258,11 +313,17 @@ foreach net [$block getNets] {
     }
   }
 }
+# Cells that are not legalized yet cannot reach the rails, so only the grid
+# and the fixed instances are checked then.
+set grid_scope [expr {$legalized ? {} : {-floorplanning}}]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
     fail "supply $name has no block pin"
     continue
+  }
+  if {[catch {check_power_grid -net $name {*}$grid_scope} connected] || !$connected} {
+    fail "the grid of $name is not in one piece: $connected"
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -289,15 +350,27 @@ proc driver_of {net} {
   return NULL
 }
 
+# Nets already traced are remembered, because every flop behind one clock
+# gate would otherwise walk the same high-fanout nets again.
+set clock_ports [dict create]
 proc clock_port {iterm} {
   set net [$iterm getNet]
+  set visited {}
+  set port ""
   while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+    if {[dict exists $::clock_ports $net]} {
+      set port [dict get $::clock_ports $net]
+      break
+    }
+    lappend visited $net
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      set port [[lindex $bterms 0] getName]
+      break
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -306,11 +379,14 @@ proc clock_port {iterm} {
     }
     set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
     if {[llength $inputs] != 1} {
-      return ""
+      break
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return ""
+  foreach net $visited {
+    dict set ::clock_ports $net $port
+  }
+  return $port
 }
 
 set scan_flops [dict create]

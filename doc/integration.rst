@@ -1,0 +1,382 @@
+Assemblage-BGU integration notes
+================================
+
+``bgu`` is the bilateral guided upsampling engine of the camera ISP, one per
+chip. It is a flat hard block on ASAP7 with nine SRAM macros inside, closed
+for a core clock of 943 ps at SS (0.63 V, 100 C) and a fabric clock of
+2.5 ns. The die is a 1.4:1 rectangle of 305.424 x 218.16 um, with its origin
+at the lower left corner and the core 2.16 um inside every edge. The outline
+was fixed at RTL freeze and does not grow.
+
+The functions of the ports and registers are given in *Assemblage-BGU
+interface*, and the arithmetic, resets and clocking in *Assemblage-BGU
+specification*. Every measured figure below names the run it comes from.
+Run R07 is the first routed database and is not signed off (see
+`What is not signed off`_), so its figures will be replaced by those of a
+later run.
+
+Pins
+----
+
+The coefficient macros fill the west edge and the moment macros the north
+edge, so the pins on those edges sit on M6 and M7, which cross the macros.
+Every pin is 0.24 um deep from the die edge, 0.024 um wide on M4 and M5 and
+0.032 um wide on M6 and M7. Within a group the pins are spread evenly over
+the span and each is then moved to the nearest track of its layer, so the
+spacing takes one of the values given. Spans are computed from the
+pin placement rules and the macro places and are rounded to 0.1 um. The
+abstract LEF holds the exact shapes.
+
+=====  ============================================  =====  ==================  ================
+edge   pins, in order                                layer  span (um)           spacing (um)
+=====  ============================================  =====  ==================  ================
+north  ``pair_tdata[0]`` to ``[31]``, west to east   M7     x 192.1 to 200.1    0.256 or 0.320
+north  ``pair_tdata[32]`` to ``[59]``,               M7     x 245.6 to 253.6    0.256 or 0.320
+       ``pair_tvalid``, ``pair_tuser``,
+       ``pair_tlast``, ``pair_tready``
+west   ``pixel_tdata[0]`` to ``[29]``,               M6     y 55.1 to 79.1      0.704 or 0.768
+       ``pixel_tvalid``, ``pixel_tuser``,
+       ``pixel_tlast``, ``pixel_tready``, south
+       to north
+east   ``sliced_tdata[0]`` to ``[29]``,              M4     y 55.1 to 79.1      0.720 or 0.768
+       ``sliced_tvalid``, ``sliced_tuser``,
+       ``sliced_tlast``, ``sliced_tready``, south
+       to north
+south  ``scan_in[0]``, ``scan_out[0]`` to            M5     x 91.8 to 116.3     3.456 or 3.504
+       ``scan_in[3]``, ``scan_out[3]``
+south  ``hclk``, ``hresetn``, ``hsel``,              M5     x 124.4 to 183.4    0.624 or 0.672
+       ``htrans``, ``hwrite``, ``hsize``,
+       ``haddr``, ``hwdata``, ``hready``,
+       ``hreadyout``, ``hresp``, ``hrdata``,
+       ``irq``, ``scan_in[7]``, ``scan_out[7]``
+       (91 pins, buses in bit order)
+south  ``clk``, ``rst_n``, ``scan_en``,              M5     x 193.5 to 197.6    1.344 or 1.392
+       ``scan_mode``
+south  ``scan_in[4]``, ``scan_out[4]`` to            M5     x 213.9 to 295.3    16.272
+       ``scan_in[6]``, ``scan_out[6]``
+=====  ============================================  =====  ==================  ================
+
+The two north groups stand over the joints where the moment macros are
+placed back to back. The west and east groups are centred on the slicer,
+which fills the southern part of the core. The south pins start 8 um east of
+the last coefficient macro and end 8 um short of the east edge of the core.
+
+The abstract LEF is written with every layer that the block occupies
+blocked over its whole area, so the top can route nothing across the
+block. The block's own signals use M2 to M7, and M8 and M9 carry its power.
+
+Interface budgets
+-----------------
+
+Each budget is the part of the period that the outside may use, both for
+an input delay and for an output delay. It counts from the mean clock
+arrival at the block's port registers. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs see 10 fF, in both modes. Every output
+leaves a flip-flop, and each stream ready and valid then passes one AND gate
+with its domain's synchronized reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 18 25 25
+
+   * - interface
+     - edge
+     - clock
+     - budget (specification)
+     - block Liberty, SS
+     - block Liberty, FF
+   * - sliced pixels
+     - east
+     - ``clk``
+     - 65%, 613 ps
+     - ``sliced_tvalid`` clock to output 572 ps at the smallest load (R07),
+       other arcs not measured
+     - ``sliced_tvalid`` clock to output 315 ps at the smallest load (R07),
+       other arcs not measured
+   * - full-resolution pixels
+     - west
+     - ``clk``
+     - 45%, 424 ps
+     - not measured
+     - not measured
+   * - low-resolution pairs
+     - north
+     - ``clk``
+     - 40%, 377 ps
+     - not measured
+     - not measured
+   * - AHB-Lite and ``irq``
+     - south
+     - ``hclk``
+     - 50%, 1.25 ns
+     - not measured
+     - not measured
+   * - scan, in ``shift``
+     - south
+     - both
+     - 40% of 10 ns, 4 ns
+     - not measured
+     - not measured
+
+Notes on the budgets:
+
+* The tone-mapping stage sits across the die and samples the east link
+  without a register of its own, so that link has the largest share.
+* ``hresetn`` is timed as an AHB-Lite input (1.25 ns), because it must be
+  released on an ``hclk`` edge.
+* ``rst_n`` has no budget. It reaches only its reset synchronizer, and the
+  wire is bounded by one ``clk`` period with no hold or removal check.
+* In ``func`` the scan ports also carry budgets, 40% of the ``clk`` period
+  for chains 0 to 6 and 40% of the ``hclk`` period for chain 7. The scan
+  controls are timed against both clocks, although they are held at 0 in
+  this mode.
+
+The Liberty views are written from the routed database with the
+functional constraints and propagated clocks, each corner in a session of
+its own, on the flow's own extraction rather than on the sign-off SPEF.
+Their clock-to-output arcs therefore include the block's clock insertion
+delay, and they describe the functional mode only. The top must time
+``shift`` from the netlist, the SPEF and the shift constraints of the
+hand-off.
+
+Clocks
+------
+
+=========  ============  ============  =======================================
+clock      ``func``      ``shift``     drives
+=========  ============  ============  =======================================
+``clk``    943 ps        10 ns         splatter, moment store, solver,
+                                       coefficient store, slicer, sequencer
+``hclk``   2.5 ns        10 ns         AHB-Lite registers and the fabric side
+                                       of the start handshake
+=========  ============  ============  =======================================
+
+Both clocks carry 28 ps of setup and 8 ps of hold uncertainty, with 5% OCV on
+cells and nets and 10% on the SRAM macros.
+
+``clk`` and ``hclk`` are asynchronous. They meet only in the start
+handshake, through two-flop synchronizers and a configuration bus that the
+core captures after a synchronized request. Each crossing is bounded by one
+``clk`` period without clock latency, and hold is not checked between the
+two clocks. The top needs no phase relation or balance between them.
+
+The budgets count from the mean clock arrival at the block's port
+registers, so the top must balance its registers on each link against the
+clock as it arrives there, which is the ``clk`` pin plus that delay. In R07
+the mean at SS is 399 ps. Every port register must lie within 47.2 ps (5%
+of the period) of the mean, and in R07 one of them, the port gates' own
+reset synchronizer, is 81.5 ps early at SS. Over all registers the ``clk``
+insertion delay of R07 at SS is 326.6 ps at least, 426.3 ps on average and
+537.3 ps at most. The insertion delays at FF and those of ``hclk`` were not
+recorded for R07.
+
+In ``shift`` both clocks come from the tester at 10 ns. No chain passes from
+one clock to the other.
+
+Streams and latency
+-------------------
+
+A frame starts with one write of ``CTRL.START``. The block then takes the
+low-resolution pairs, solves the grid, and takes the full-resolution pixels
+while it sends the sliced pixels. ``tlast`` is ignored on both inputs, since
+rows are counted from the configured sizes.
+
+Each input pass discards transfers until one arrives with ``tuser`` set, and
+counts the frame from that transfer. A source that lost its place, for
+example through a core reset, is realigned by the next frame start it sends.
+Pixels that are discarded this way produce no sliced pixel.
+``sliced_tuser`` marks the first sliced pixel of the frame and
+``sliced_tlast`` the last pixel of every row. Once ``sliced_tvalid`` is high
+it holds, with the same data, until the transfer completes.
+
+The block never holds more than 20 pixels between the ``pixel_*`` and the
+``sliced_*`` handshakes, and without backpressure a pixel leaves at most 20
+cycles after it enters (*Assemblage-BGU specification*, section "Pipeline and
+output FIFO"). Bench run ``workload`` measured 14 cycles (commit c89cf1c). A
+downstream side-band delay line that is written on every counted pixel
+transfer and read on every sliced transfer therefore needs 20 entries. It
+must start at the pixel that carries ``pixel_tuser``, and it must be emptied
+with a core reset, which drops every pixel that the block holds.
+
+Resets
+------
+
+===========  ========  ==================  ==========================================
+reset        clock     assertion           release
+===========  ========  ==================  ==========================================
+``rst_n``    ``clk``   asynchronous, at    at any time, through a two-flop
+                       any time            synchronizer
+``hresetn``  ``hclk``  asynchronous        on a rising ``hclk`` edge, within the
+                                           AHB-Lite input budget
+===========  ========  ==================  ==========================================
+
+Each reset must be held for at least four edges of its clock. A reset of one
+domain leaves the other running. No handshake completes on a port while its
+domain is in reset.
+
+* ``rst_n`` alone ends any frame. Every stream ready and valid falls at once,
+  and the pixels held in the block are lost. The fabric side reads
+  ``STATUS.CORE_RESET`` as 1, sets ``IRQ_STATUS.ABORTED`` if a frame was
+  running, and refuses ``START`` with ERROR until the core is out of reset.
+  A ``START`` accepted in the two ``hclk`` cycles before the reset is seen
+  also ends as aborted. After the release, the core waits for a new
+  ``START``, and both sources must send a new frame start.
+* ``hresetn`` alone returns the registers to their reset values and drops
+  the start request. ``hreadyout`` stays high during the reset and no
+  address phase is registered. A frame already running in the core goes on
+  to its end and sets no interrupt. Until it ends, ``STATUS.BUSY`` reads 1
+  and configuration and ``START`` writes are refused.
+
+``hresetn`` must be released on a rising ``hclk`` edge, as AHB-Lite
+requires, because the address-phase registers also take it as a synchronous
+reset. The first AHB-Lite transfer may come in the cycle after the release.
+It is accepted, but ``hreadyout`` stays low for the first three cycles of
+its data phase (three wait states), until the internal reset has ended and
+the core's state has crossed into ``hclk``. It then completes normally. In
+normal operation a write to ``CTRL``, ``GRID``, ``CELL`` or ``FCELL`` takes
+one wait state and every other transfer none (*Assemblage-BGU interface*,
+sections "Responses" and "Where requests meet").
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid.
+In R07 the sign-off run fed each net through 18 pin shapes on M9.
+
+=========  ======================  ==========  ==========
+layer      use                     width (um)  pitch (um)
+=========  ======================  ==========  ==========
+M1, M2     rails on the cell rows  0.018       0.54
+M5         straps, also over the   0.12        4.32
+           macros
+M6         straps                  0.288       8.64
+M7         straps                  0.544       17.28
+M8         mesh                    1.6         17.28
+M9         mesh and supply pins    1.6         17.28
+=========  ======================  ==========  ==========
+
+The SRAM supply pins are bars on M4, and the M5 straps over each macro join
+them to the M6 straps.
+
+==========================  ==================  ================  ====
+figure                      limit               result            run
+==========================  ==================  ================  ====
+power on the workload                           61.2 mW           R07
+static drop, VDD            3% per rail         0.58%             R07
+static drop, VSS            3% per rail         0.53%             R07
+==========================  ==================  ================  ====
+
+The workload is the bench run ``workload`` on the final netlist. The drop
+analysis takes 2 mW for each moment macro and 3 mW for each coefficient
+macro. Drops of the levels add, so the drop of the top grid up to the M9
+pins must fit in the chip's budget beside the block's own.
+
+Threshold voltages
+------------------
+
+The block uses LVT, RVT and SLVT cells. SLVT is capped at 28% of cells and
+LVT is free. The flip-flops and the clock tree are LVT. R07 has 808 SLVT
+cells of 114,057 (0.71%).
+
+Test
+----
+
+Scan is full, except for the reset synchronizers and the first stages of
+the clock-domain synchronizers.
+
+================  ===  =====  ===============================================
+port              dir  width  function
+================  ===  =====  ===============================================
+``scan_en``       in   1      shift enable, also the test enable of every
+                              clock gate
+``scan_mode``     in   1      test mode, takes each synchronized reset
+                              straight from its pin
+``scan_in``       in   8      chain inputs, bits 0 to 6 on ``clk``, bit 7 on
+                              ``hclk``
+``scan_out``      out  8      chain outputs, as ``scan_in``
+================  ===  =====  ===============================================
+
+Chains 0 to 6 share the core flip-flops in seven vertical slabs of equal
+count, from west to east. Chain 7 holds every fabric flip-flop. Each
+flip-flop passes its inverted output to the next one, so a chain inverts
+once per flip-flop. R07 has 16,199 flip-flops in the eight chains, and its
+shift simulation through every chain on the final netlist passed. The
+length of each chain is in the flow's chain report and was not recorded in
+the run record.
+
+In ``shift``, ``scan_mode`` is 1, ``rst_n`` and ``hresetn`` are held at 1,
+``scan_en`` is timed, and both clocks run at 10 ns. In ``func``,
+``scan_en`` and ``scan_mode`` must be held at 0. No other test mode is
+constrained.
+
+Estimates
+---------
+
+The SRAM macros have a typical Liberty view only, which stands in both the
+slow and the fast corner with a 10% derate. These figures rest on it and
+are estimates:
+
+* Setup and hold slack on every path that starts or ends at a macro, at
+  every corner.
+* The block's Liberty at SS and FF. Its fast view holds the macros at
+  typical.
+* The power on the workload and the static drop, which also rest on the
+  stated macro power rather than on a model of the macros.
+
+What is not signed off
+----------------------
+
+The block is not signed off. The sign-off run on R07 ended SIGNOFF OPEN
+with 24 checks passed and five open, each listed with its figure (*R07
+Repair after global routing, first routed database*, and *Assemblage-BGU*,
+section "What is closed and what is open"):
+
+* Hold misses on the splatter's scan inputs by 9.1 ps at SS, 33.1 ps at TT
+  and 48.0 ps at FF (66 endpoints), in both modes. Setup is met in both
+  modes at SS, TT and FF.
+* Six of 16,209 clock pins exceed the 60 ps clock-pin slew at TT (worst
+  156.6 ps), and one port register lies 81.5 ps from the mean at SS.
+* The scan-enable root net reaches a slew of 348.5 ps against a limit of
+  320 ps, and the eight ``scan_out`` ports have no output buffer.
+* The netlist is not matched to the RTL on part of the solver and on the
+  moment SRAMs' clock pins, although it is proved equal to the synthesized
+  netlist and the gate-level bench passes on it.
+* The locked limits give ``hresetn`` no port budget, so the constraint
+  check rejects the AHB-Lite budget that the SDC gives it.
+
+The clock tree also misses the project's own bars (insertion up to
+537.3 ps against 377 ps, skew 210.7 ps at SS against 94.3 ps). A timing ECO
+that repairs the hold misses and buffers the scan outputs has been written,
+but no ECO database exists yet. No bench run forces the two core reset
+synchronizers to release on different edges, and the full build has not run
+in one piece from a clean checkout.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of one database and its sign-off run
+into ``build/handoff/`` with a manifest. The manifest names the commit and
+whether the tree was clean, the run, the variant (``base``, or ``eco`` for
+the ECO database), the sign-off verdict and the sha256 of every file. The
+target stops when a file is missing or empty, when the sign-off run was
+early, partial or failed, and when the database or GDS differs from the one
+that the sign-off run read.
+
+============================  =================================================
+file                          contents
+============================  =================================================
+``bgu.odb``                   routed database
+``bgu.gds``                   layout
+``bgu.v``                     final netlist
+``bgu.lef``                   abstract view
+``bgu_slow.lib``              Liberty at SS
+``bgu_fast.lib``              Liberty at FF
+``bgu_SS.spef``, ``_TT``,     parasitics that the sign-off run extracted, one
+``_FF``                       file a corner
+``bgu_func_SS.sdc`` and the   constraints of ``func`` and ``shift`` as the
+other modes and corners       sign-off run read them, one file a mode and
+                              corner
+``signoff_report.json``       the sign-off run's report
+``manifest.txt``              commit, run, variant, verdict and sha256 of
+                              every file
+============================  =================================================

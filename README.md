@@ -122,13 +122,53 @@ Open (each in `signoff/pending` with its figure):
 * three mutants survive the default draw and cannot be seen at the ports:
   the slicer's clock gate held open, and a coefficient SRAM's chip enable
   held high (two mutants). The bench may not reach inside the design, so
-  no bench check covers them; a second draw (`--seed 2`) reached 22 of 30
-  before commit c89cf1c and has not been repeated;
-* no bench run forces the two core reset synchronizers to release on
-  different edges (design review row R8);
-* CI takes about 45 minutes, over the 20-minute aim; `make signoff` has
-  not run from a clean checkout in one piece (R07 was built stage by stage,
-  see its record).
+  no bench check covers them;
+* the second draw (`--seed 2`) on the RTL of c89cf1c catches 24 of 30 over
+  all modules, under the bar of 26, and 17 of 20 in control logic. No
+  port shows the nine survivors, or none within a short run:
+  * `bgu_slice_apply.sv:67`, bit 2 of the green channel's sum stuck at 0.
+    The rounding constant adds only bit 9, so bits 0 to 8 never reach the
+    rounded result;
+  * `bgu_recip.sv:111`, bit 1 of a carry row of the Newton product stuck
+    at 1. It moves the reciprocal by one unit only when the product's low
+    15 bits lie within 4 of a carry (one pivot in 8,000 at most), and the
+    13-bit coefficients almost never show that unit;
+  * `bgu_solver.sv:800`, bit 3 of a first-level sum row of the multiplier
+    stuck at 1, which adds 8 to every product. A result moves only when the
+    product's bits below its rounding point lie within 8 of a carry, which
+    never happens for the products with 1,024 and was not reached by any
+    run;
+  * `bgu_clock_gate.sv:9`, the test enable of the low-resolution gate stuck
+    at 1. The splatter, the moment store and the solver are then clocked in
+    the slice pass too, where they are idle, so only power changes;
+  * `bgu_coef_store.sv:17`, the coefficient SRAMs' chip enable held high.
+    The extra reads are never used;
+  * `bgu_sram_moment.sv:11`, the write enable of moment SRAM 1 held high.
+    Every read then also writes the sum register into the word it reads,
+    but the read returns the old word, and each such word is written again
+    (splatter reads) or its cell is untouched (solver reads) before it is
+    read next;
+  * `bgu_cdc.sv:145`, the capture of `CH` inverted, so the core copy
+    follows the fabric register except at the request's rise. The core
+    reads `CH` only at the start of the low-resolution pass, three `clk`
+    edges after the capture. At the specified clock periods the fabric
+    value cannot change before then, because configuration writes are
+    refused while busy and a fabric reset clears the configuration one
+    `hclk` cycle after the rest;
+  * `bgu_splat_front.sv:205`, the column counter not cleared at the start
+    of the low-resolution pass. It is already 0 then, after reset and
+    after the last pair of every frame;
+  * `bgu_ahb_regs.sv:367`, read data loaded for a refused read that waited
+    for the internal reset after `hresetn`. The specification does not say
+    what `hrdata` holds during an ERROR response, so the bench does not
+    check it there;
+* the reset release check (`tb/reset_release.sh`) runs the bench's core
+  reset test with either core reset synchronizer released one edge after
+  the other (design review row R8). It passes in both orders and fails on
+  the fault `tests/cases/faults/pair_ready_reset_high.sed`, but no make
+  target runs it yet, so neither CI nor `make signoff` includes it;
+* `make signoff` has not run from a clean checkout in one piece (R07 was
+  built stage by stage, see its record).
 
 ## Repository
 
@@ -158,12 +198,13 @@ carries.
     make ci
 
 `.ci/run` installs pytest and calls it. It runs the model's tests, `signoff
-run signoff/bgu.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset check and its failure test, the flow through detailed
-placement with its log check and the floorplan and scan check
-(`scripts/check_floorplan.tcl`, also shown failing on a bad database and a
-bad configuration), the block check's failure test, and `signoff run
---early` on the placed database.
+run signoff/bgu.toml --only lock,design,bench,coverage,mutants` and the
+four-state reset check with its failure test beside the flow through
+global placement with its log check. On the globally placed database it
+then runs the floorplan and scan check (`scripts/check_floorplan.tcl`,
+also shown failing on two bad databases and a bad configuration), the
+block check's failure test and `signoff run --early`. CI took 19.7 minutes
+in run R10, measured while two other flows shared the machine.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
