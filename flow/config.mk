@@ -118,7 +118,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BGU_SDC_FILE = $(SDC_FILE)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# The builder's clock-net repair is off, because it also rebuffered the
+# trunk's nets (run R08); its own subtrees span 40 um at most.
+export CTS_ARGS = -sink_clustering_enable -no_insertion_delay \
   -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL"
 
 # ROUTING
@@ -130,6 +132,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 # ps margin) in 15 minutes, then added buffers for another five without
 # moving it. The hook repairs slews, setup and bounded hold instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The router writes its violations after every iteration, so that the places
+# of the first iterations' M2 end-of-line keep-outs can be read (run R08).
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
 # On global-route parasitics R07's worst hold endpoint read 3.7 ps better than
 # sign-off's extraction (-44.3 against -48.0 ps at FF), so the repair after

@@ -5,7 +5,8 @@
 # is built here instead, in four levels of strong buffers grouped by tile:
 # taps of at most twelve gates, registers or SRAM clock buffers within 24 um,
 # buffers over 80 um and 160 um tiles, and one root at the centre, driven by
-# the clk port buffer. No buffer then drives more than about 100 um of wire.
+# the clk port buffer, with a repeater on each of its arms. No buffer then
+# drives more than about 100 um of wire.
 # The tree builder builds only the subtrees below the clock gates, and the
 # hclk tree.
 source $::env(PROJECT_DIR)/flow/buffer_tiles.tcl
@@ -18,6 +19,36 @@ foreach {tile fanout cell level} {24 12 BUFx12f 1 80 8 BUFx16f 2 160 4 BUFx16f 3
   set loads [buffer_tiles $tree_net $loads $tile $fanout [$db findMaster ${cell}_ASAP7_75t_SL] clk_trunk_$level]
   utl::info FLW 155 "clk trunk level $level: [llength $loads] buffers"
 }
+
+# ROOT ARMS
+# The root drives buffers across the whole core, up to 150 um away. Each of
+# them gets a repeater of its own halfway from the root, so that every sink
+# passes the same number of buffers. Left as one long net, the tree
+# builder's clock-net repair split it with three buffers and put the
+# north-west registers two levels deeper than the rest (run R08).
+if {[llength $loads] != 1} {
+  utl::error FLW 157 "the clk trunk has [llength $loads] roots"
+}
+set root [lindex $loads 0]
+set root_buffer [$root getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] root_x root_y
+set arm_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set arm 0
+foreach iterm [lmap load [$root_net getITerms] { expr {[$load getIoType] eq "INPUT" ? $load : [continue]} }] {
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block $arm_master clk_trunk_arm_buffer_$arm]
+  set net [odb::dbNet_create $block clk_trunk_arm_net_$arm]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr arm
+}
+utl::info FLW 158 "clk trunk: $arm arms from the root"
+
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]]} {
     $net setSigType CLOCK
