@@ -7,7 +7,8 @@ that breaks the plan as first written. The table gives the fix now in the
 specification and the test or run that covers it. A second set of cases came
 from a later reading of the plan (R1 to R6), and two from the first run to
 the clock tree (R7, R8), whose fixes changed the clock plan and were read
-again in the same way. The state column says what has been run. "Open" means
+again in the same way. The clock tree built by our own trunk (run R08) was
+read once more, with its run's figures (R9 to R12). The state column says what has been run. "Open" means
 the covering test or run does not exist or has not passed yet.
 
 .. list-table::
@@ -252,5 +253,50 @@ the covering test or run does not exist or has not passed yet.
        reset release check, which holds one chain an edge longer than the
        other, in both orders, during the bench's core reset runs.
      - Crossings and bench passed (routed R07 database, RTL of c89cf1c).
-       Reset release check passed in both orders on the RTL of c89cf1c; no
-       make target runs it yet
+       Reset release check passed in both orders on the RTL of c89cf1c; CI
+       and ``make signoff`` run it (``make check-reset-release``)
+   * - R9
+     - The trunk is not four levels deep everywhere. The tree builder's
+       clock-net repair split the 300 um root net with three buffers, so
+       sinks pass 0, 1 or 2 extra buffers; the north-west branch holds the
+       latest pin (393.1 ps at SS on placement parasitics, bar 377.2 ps) and
+       the pair input registers.
+     - Serious
+     - Equal arms from the root, each with one repeater, kept from the
+       clock-net repair, and a trunk depth report that fails on unequal
+       depths.
+     - Clock-tree stage of the next run, with ``make check-block``.
+     - Open. Found on R08, whose tree was routed as built.
+   * - R10
+     - The timed-path skew row of the block check takes
+       ``report_clock_skew -setup``, which includes the clock-gating checks.
+       A gate's clock pin is about 110 ps ahead of its registers by design,
+       so the row reads 147.3 ps at SS (94.3 ps allowed) while the arrivals
+       spread 95.7 ps.
+     - Serious
+     - The row is measured on register-to-register paths only, and the gate
+       enables are held by their slack.
+     - ``make check-block`` on the next run.
+     - Open. Holding the gates' CLK to ENA arcs off with
+       ``set_disable_timing`` for the report left the figure at 147.3 ps, so
+       the row needs its own path-based measurement.
+   * - R11
+     - Clones of one gate differ in size (2 to 5 registers beside 32 to 64),
+       so neighbours 8 um apart get subtrees of different depth. In R08's
+       tree, ``u_splat.g_product[7].g_serial.high[0]`` and ``high[6]`` are
+       clocked 127.8 ps apart for hold at SS.
+     - Minor
+     - Groups under about 16 registers join their nearest sibling, or every
+       clone of one gate gets the same depth.
+     - Hold at FF in the sign-off run; ``report_clock_skew -hold`` at the
+       clock-tree stage.
+     - Open. R08's hold repair covers the paths that it finds.
+   * - R12
+     - The coefficient SRAMs are clocked from the ungated ``clk``, so they
+       get no gate clone and are the earliest pins (190.8 ps at FF); the plan
+       said every SRAM gets one.
+     - Minor
+     - The plan says so, and the SRAMs' lead is stated as a window of its
+       own.
+     - Specification; ``make check-block``.
+     - Plan corrected.

@@ -226,15 +226,15 @@ bits::
 Number formats
 ~~~~~~~~~~~~~~
 
-=========  ==========================  ==============================================
-value      format                      held in
-=========  ==========================  ==============================================
+=========  ===========================  ==============================================
+value      format                       held in
+=========  ===========================  ==============================================
 N, U, D,   signed 32 bits, 10 fraction  normalized matrix, off-diagonal products,
-NB, Z                                  pivots, forward-substituted right-hand sides
+NB, Z                                   pivots, forward-substituted right-hand sides
 Lf, Y, X   signed 32 bits, 24 fraction  factor entries, divided and final solutions
 R          unsigned 25 bits, 24         reciprocal mantissa, with its exponent P
            fraction
-=========  ==========================  ==============================================
+=========  ===========================  ==============================================
 
 Every value in the table is saturated to 32 bits with ``sat(v, 32)`` when it is
 stored. A sum of several rounded products is formed exactly and saturated once.
@@ -440,8 +440,8 @@ four-phase level request and acknowledge, each through a two-flop
 high and is captured in ``clk`` when the synchronized request rises, a
 qualified crossing. No crossing uses a toggle.
 
-Clock gates (``bgu_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable
-``scan_en``):
+Clock gates (``bgu_clock_gate`` on ``ICGx1_ASAP7_75t_R`` in the RTL, which
+the flow swaps to ``ICGx2_ASAP7_75t_SL``, test enable ``scan_en``):
 
 * one for the splatter, moment store and solver, open in the low-resolution
   pass;
@@ -458,11 +458,36 @@ it onto ``clk`` with the two enables ANDed in the same way. Both gates latch
 their enable while the clock is low, so the gated clock is the same edge for
 edge.
 
-Before the clock tree is built, every gate with more than 64 registers is
-split into clones that share its clock, enable and test enable, each placed
-among its registers. Almost every register then sits behind one of about 320
-gates with a subtree of two to four buffer levels, so the tree is built
-without insertion-delay balancing.
+Before the clock tree is built, every gate with more than 64 registers, or
+with registers more than 40 um apart, is split into clones that share its
+clock and enable, each placed among its registers. Each moment SRAM gets a
+clone of its own at its clock pin, and every SRAM clock pin is driven by one
+strong buffer of its own. The coefficient SRAMs sit on the ungated ``clk``
+and hang on the trunk behind that buffer alone. Almost every
+register then sits behind one of about 520 gates with a subtree of one or
+two buffer levels.
+
+The ``clk`` tree has three parts:
+
+* a buffer at the ``clk`` pin, which drives the 150 um to the centre of the
+  core;
+* a trunk of four levels of strong buffers grouped by tile (one root, then
+  160 um and 80 um tiles, then taps of at most twelve gates, registers or
+  SRAM buffers within 24 um), so that no buffer drives more than about
+  100 um of wire;
+* the subtrees below the gates, built by the tree builder without
+  insertion-delay balancing.
+
+The leaves are then balanced. Every leaf buffer stands at the centre of its
+registers, and a leaf that arrives more than 20 ps ahead of the median gets
+a chain of delay buffers, one for every 25 ps. The ungated registers (the
+reset synchronizers and the crossings) need such chains, since they skip a
+gate and its subtree. The SRAMs are left at the early side, because their
+read paths are the longest in the block. The scan chains are stitched again
+after this, leaf by leaf, so that a shift path joins two registers of one
+leaf wherever the chain allows. The tree and the gates use SLVT cells, about
+4% of all cells. The insertion delay at SS must stay within 40% of the period
+(377 ps) and the spread of the arrivals within 10% (94 ps).
 
 Floorplan
 ---------
@@ -471,14 +496,14 @@ The die is a 1.4:1 rectangle of 305.424 x 218.16 um, and the core lies
 2.16 um inside each edge (301.104 x 213.84 um). It was sized at the first
 synthesis for 53% utilization:
 
-=========================================  ===============
-item                                       area (um2)
-=========================================  ===============
-standard cells as synthesized              14,718.0
-scan swap, 13,033 x (0.3645 - 0.2916)      950.1
+==========================================  ===============
+item                                        area (um2)
+==========================================  ===============
+standard cells as synthesized               14,718.0
+scan swap, 13,033 x (0.3645 - 0.2916)       950.1
 macros, 3 x 20.33 x 166.6 + 6 x 16.72 x 84  18,587.8
-core at 53%                                64,633.8
-=========================================  ===============
+core at 53%                                 64,633.8
+==========================================  ===============
 
 The core height is rounded to 99 rows of 2.16 um (213.84 um), so that both
 macro rows have their pins on M4 tracks, and the width follows from the
