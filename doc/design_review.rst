@@ -290,13 +290,16 @@ the covering test or run does not exist or has not passed yet.
        clone of one gate gets the same depth.
      - Hold at FF in the sign-off run; ``report_clock_skew -hold`` at the
        clock-tree stage.
-     - Open. R08's hold repair covers the paths that it finds.
+     - Open. Merging the small groups (run R11) made the merged clones
+       wider than 40 um and moved the latest pins out by 29 ps, so it was
+       taken out again; hold repair covers the paths that it finds.
    * - R12
      - The coefficient SRAMs are clocked from the ungated ``clk``, so they
        get no gate clone and are the earliest pins (190.8 ps at FF); the plan
        said every SRAM gets one.
      - Minor
-     - The plan says so, and the SRAMs' lead is stated as a window of its
-       own.
+     - The plan says so, and the early SRAMs get delay chains ahead of their
+       clock buffers like any early leaf.
      - Specification; ``make check-block``.
-     - Plan corrected.
+     - Plan corrected; the chains are in the scripts, tried on R11's
+       placement (``runs/r11_fixed_synthesis.rst``).

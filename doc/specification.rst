@@ -482,8 +482,8 @@ The leaves are then balanced. Every leaf buffer stands at the centre of its
 registers, and a leaf that arrives more than 20 ps ahead of the median gets
 a chain of delay buffers, one for every 25 ps. The ungated registers (the
 reset synchronizers and the crossings) need such chains, since they skip a
-gate and its subtree. The SRAMs are left at the early side, because their
-read paths are the longest in the block. The scan chains are stitched again
+gate and its subtree, and so do the coefficient SRAMs, whose chains stand
+ahead of their clock buffers. The scan chains are stitched again
 after this, leaf by leaf, so that a shift path joins two registers of one
 leaf wherever the chain allows. The tree and the gates use SLVT cells, about
 4% of all cells. The insertion delay at SS must stay within 40% of the period

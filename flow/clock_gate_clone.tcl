@@ -52,47 +52,6 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
-# A group of a few registers beside groups of 64 gets a shallower subtree,
-# so its registers are clocked apart from their neighbours (127.8 ps for
-# hold at SS between two registers 8 um apart in run R08). Each group under
-# 16 loads joins the group whose centre is nearest.
-proc group_centre {group} {
-  set x 0
-  set y 0
-  foreach entry $group {
-    set x [expr {$x + [lindex $entry 0]}]
-    set y [expr {$y + [lindex $entry 1]}]
-  }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
-proc merge_small_groups {groups min_sinks} {
-  while {[llength $groups] > 1} {
-    set sizes [lmap group $groups { llength $group }]
-    set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
-    if {[lindex $sizes $smallest] >= $min_sinks} {
-      break
-    }
-    lassign [group_centre [lindex $groups $smallest]] x y
-    set nearest -1
-    set best 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      if {$index == $smallest} {
-        continue
-      }
-      lassign [group_centre [lindex $groups $index]] group_x group_y
-      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-      if {$nearest < 0 || $distance < $best} {
-        set nearest $index
-        set best $distance
-      }
-    }
-    lset groups $nearest [concat [lindex $groups $nearest] [lindex $groups $smallest]]
-    set groups [lreplace $groups $smallest $smallest]
-  }
-  return $groups
-}
-
 set cloned 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -123,7 +82,7 @@ foreach gate [$block getInsts] {
   set name [$gate getName]
   set groups {}
   if {[llength $located] > 0} {
-    set groups [merge_small_groups [split_loads $located $max_sinks $max_span] 16]
+    set groups [split_loads $located $max_sinks $max_span]
   }
   set groups [concat $groups $macros]
   set index 0

@@ -87,8 +87,7 @@ utl::info FLW 147 "clock leaves: $moved leaf buffers moved to the centre of thei
 # clocked ahead of the rest. Each leaf net whose pins arrive more than
 # 20 ps ahead of the median of all clk pins gets a chain of buffers at the
 # centre of its pins, one for every 25 ps it is early, in rounds, timed at SS
-# on placement parasitics. The SRAMs are left early, since their read paths
-# are the longest in the block.
+# on placement parasitics.
 set ::clock_tree_built 1
 source $::env(BGU_SDC_FILE)
 
@@ -147,8 +146,16 @@ for {set round 0} {$round < 4} {incr round} {
   set padded 0
   foreach leaf $leaves {
     lassign $leaf net sinks mean
-    if {$target - $mean < 20e-12 || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    if {$target - $mean < 20e-12} {
       continue
+    }
+    # An SRAM's chain goes ahead of its clock buffer, whose input is a
+    # light load, since a delay buffer driving the macro's clock pin took
+    # 60 ps or more.
+    if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+      set sram_buffer [net_driver $net]
+      set sinks [list [$sram_buffer findITerm A]]
+      set net [[lindex $sinks 0] getNet]
     }
     lassign [centre_of $sinks] x y
     set parent $net

@@ -27,8 +27,10 @@ R06a  db59ed3  clock tree  default        +0.2      0.0       -174    5,548     
 R06b  db59ed3  clock tree  default        -0.3      -0.0005   -140    5,552         n/r       n/r  100,860  n/r
 R06c  b461774  global rt.  default        -142.8    -4.85     -91 FF  5,578         0         n/r  100,860  34,369
 R07   4a8b83a  routed      default        +5.6      0.0       -48 FF  9,111         0         0    100,860  35,109
+R08   75511b3  global rt.  default        -0.02     -0.00002  +8.4    2,258         0         n/r  100,871  34,611
 R09   50815ba  placement   default        -35.2     -0.27     n/r     n/r           n/r       n/r  100,851  n/r
 R10   71e40a5  global pl.  default        n/r       n/r       n/r     n/r           n/r       n/r  n/r      n/r
+R11   4585c47  global rt.  default        -18.3     -0.044    +9.5    2,418         0         n/r  100,851  34,490
 ====  =======  ==========  =============  ========  ========  ======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -41,6 +43,12 @@ global-route parasitics (hold at FF); its detailed routing was stopped in
 iteration 2 with 2,690 violations after iteration 1. R07 continued R06c's
 global-route database with the repair after global routing; its area is
 the routed design area. The slicer files of R01 were those committed in 0b5596c.
+Hold buffers count the buffers that hold repair added after the tree and
+after global routing. R08's figures are on global-route parasitics (hold
+is the worst of SS and FF), its area is the design area after the repair
+there, and its detailed routing was stopped in iteration 1. R09 is a trial
+synthesis and placement at two threads, R10 the CI run through global
+placement. R11 is given like R08, with the new synthesis.
 
 Records:
 
@@ -58,6 +66,14 @@ Records:
 * ``r07_first_routed.rst``: the repair after global routing, the first
   routed database and GDS, the whole sign-off run on it, and the first
   timing ECO round.
+* ``r08_clock_tree.rst``: our own clock trunk, balanced leaves and chains
+  stitched by leaf, the trees compared on one placement, the repairs, global
+  routing and the first iterations of detailed routing.
+* ``r09_rtl_register_names.rst``: why the netlist failed the check against
+  the RTL, and the synthesis that keeps every flop's name.
+* ``r11_fixed_synthesis.rst``: the synthesis that keeps every name and the
+  reviewed tree through global routing, the check against the RTL on its
+  clock-tree database, and two more trees on its placement.
 * ``r10_ci_time.rst``: CI's time by item, the flow cut after global
   placement, and the floorplan check on a globally placed database.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run

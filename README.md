@@ -27,16 +27,18 @@ GDS, and the whole `signoff run` in both modes at SS, TT and FF with
 extracted parasitics, ending SIGNOFF OPEN. Run R08 (scripts of commit
 75511b3, same RTL) rebuilt the clock tree at its cause and reached global
 routing with setup and hold met there; its detailed routing was stopped
-for the landing, so no routed database or sign-off run exists for it yet.
+after 100 minutes, in iteration 1. Run R11 (commit 4585c47) added the
+synthesis that keeps every flop's name and the reviewed tree, and reached
+global routing. No routed database or sign-off run exists for either yet.
 Figures that rest on the SRAMs' typical-only Liberty views (paths through a
 macro, power, IR drop) are estimates. The block is flat, so its flat
 timing is each run's timing.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | met in `func` and `shift` at SS, TT and FF (+5.6 ps); R08 -0.02 ps on global-route parasitics | signoff `slack`, run R07; flow log, run R08 |
-| hold, SS and FF | 8 ps uncertainty | R07 missed on splatter scan inputs: -9.1 ps at SS, -33.1 ps at TT, -48.0 ps at FF (66 endpoints); R08 +8.4 ps on global-route parasitics after 2,258 hold buffers (R07: 9,111) | signoff `slack`, run R07; flow log, run R08 |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R07 routed: 326.6 / 426.3 / 537.3 ps at SS (min, mean, max), skew 210.7 ps. R08 on placement parasitics: 297.3 / 348.1 / 393.1 ps, skew 95.7 ps at SS and 63.2 ps at FF; the timed-path skew row reads 147.3 ps, because it counts the clock gates' own checks (design review R10) | `make check-block`, runs R07 and R08 |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R07 met in `func` and `shift` at SS, TT and FF (+5.6 ps); on global-route parasitics R08 -0.02 ps and R11 -18.3 ps | signoff `slack`, run R07; flow logs, runs R08 and R11 |
+| hold, SS and FF | 8 ps uncertainty | R07 missed on splatter scan inputs: -9.1 ps at SS, -33.1 ps at TT, -48.0 ps at FF (66 endpoints); on global-route parasitics R08 +8.4 ps after 2,258 hold buffers and R11 +9.5 ps after 2,418 (R07: 9,111) | signoff `slack`, run R07; flow logs, runs R08 and R11 |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R07 routed: 326.6 / 426.3 / 537.3 ps at SS (min, mean, max), skew 210.7 ps. R08 on placement parasitics: 297.3 / 348.1 / 393.1 ps, skew 95.7 ps at SS and 63.2 ps at FF. The committed tree on R11's placement (e7): 325.7 / 346.6 / 385.5 ps, skew 59.8 ps at SS and 55.1 ps at FF; the timed-path skew row reads 124.5 ps at SS, because it counts the clock gates' own checks (design review R10) | `make check-block`, runs R07, R08 and R11 |
 | clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R07: 6 of 16,209 clock pins over 60 ps (worst 156.6 ps), one port register 81.5 ps early at SS; not yet measured on R08 | signoff `clocks`, run R07 |
 | slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R07: scan-enable root 348.5 ps against 320 ps, eight `scan_out` ports unbuffered. R08 buffers the scan outputs when stitching and has no slew or capacitance miss on global-route parasitics | signoff `electrical`, run R07; flow log, run R08 |
 | flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit c89cf1c |
@@ -51,7 +53,7 @@ timing is each run's timing.
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R07 (RTL of c89cf1c) |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R07; `--seed 2` on commit edcbff4 |
 | equivalence, structure, crossings, gate-level bench | pass | all pass on R07's final netlist | signoff, run R07 |
-| netlist against RTL | pass | R07 fails: synthesis put RTL names on other bits. The synthesis of commit 50815ba passes every item on the synthesized netlist and after the tree hooks | signoff `rtl`, runs R07 and R09 |
+| netlist against RTL | pass | R07 fails: synthesis put RTL names on other bits. With the synthesis of commit 50815ba every item passes, on the synthesized netlist (R09) and on R11's clock-tree database (23 of 49,839 points on 20,000 random cycles, the rest proved) | signoff `rtl`, runs R07, R09 and R11 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for R07 (`make views`); `make handoff` collects them with a manifest | run R07 |
 | scan chains | every chain shifts | 8 chains, 16,199 flops, all pass on R07's final netlist | `make check-scan-shift`, run R07 |
 | control outputs after reset | never unknown | pass | `make check-xprop`, RTL of c89cf1c |
@@ -103,21 +105,26 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or below):
 
-* no routed database, sign-off run or ECO exists for R08 or for the fixed
-  synthesis; `make signoff` has not run from a clean checkout in one piece.
-  The next run is that one;
+* no routed database, sign-off run or ECO exists for R08 or R11; `make
+  signoff` has not run from a clean checkout in one piece, and the ECO
+  stage has not been shown converging. The next run is that one;
 * detailed routing is still slow: R08 began with 21,326 violations after
   iteration 0 (52 minutes at twelve threads), mostly on M2 (6,501
   end-of-line keep-outs, 5,059 rechecks, 1,569 shorts), against 25,629 for
   R07, although pin access fell from about 13 minutes to 2. The padding and
   the layer adjustments did not reach the cause (`runs/r08_clock_tree.rst`);
-* the tree's review found four faults in R08 (design review R9 to R12):
-  the builder's clock-net repair rebuffered the trunk's root net unevenly
-  (now off, with a repeater on each root arm), small gate clones beside
-  large ones (now merged), the timed-path skew row of the block check that
-  counts the clock gates' own checks (open), and the coefficient SRAMs'
-  lead (plan corrected). The first two fixes are in the scripts and have not
-  been through a run;
+* the tree's review found four faults in R08 (design review R9 to R12).
+  The builder's clock-net repair rebuffered the trunk's root net unevenly
+  (now off, with a repeater on each root arm), and the early coefficient
+  SRAMs now get delay chains ahead of their clock buffers. On R11's
+  placement the tree then spreads 59.8 ps at SS and 55.1 ps at FF, but its
+  latest pin is 385.5 ps at SS against 377.2 ps on placement parasitics
+  (`runs/r11_fixed_synthesis.rst`). Merging small gate clones made the
+  spread worse and was taken out again. The timed-path skew row of the
+  block check counts the clock gates' own checks and reads 124.5 ps (open);
+* the new synthesis costs setup: R11 reached -18.3 ps after the repair at
+  global routing, where R08 reached -0.02 ps, on the moment-SRAM read
+  paths;
 * R07's sign-off misses (hold on scan inputs, clock-pin slew, one port
   register, the scan-enable root and the scan outputs) stand in
   `signoff/pending` until a routed run replaces them;
