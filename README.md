@@ -197,8 +197,10 @@ its log check. On the globally placed database it
 then runs the floorplan and scan check (`scripts/check_floorplan.tcl`,
 also shown failing on two bad databases and a bad configuration), the
 block check's failure test and `signoff run --early`. CI took 19.7 minutes
-in run R10, measured while two other flows shared the machine and before
-the reset release and SRAM model checks joined it.
+in run R10, measured while two other flows shared the machine. `.ci/run`
+on a clean clone of commit a58bfe3, with the reset release and SRAM model
+checks added and the package installation included, passed in 23.9
+minutes on an otherwise idle machine.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
