@@ -156,8 +156,10 @@ final:
 VIEW_VARIANT := base
 VIEW_RESULTS := $(FLOW_WORK)/results/asap7/bgu/$(VIEW_VARIANT)
 views:
-	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) do-generate_abstract CORNERS=slow
-	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) do-generate_abstract CORNERS=fast
+	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=slow RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	  RUN_LOG_NAME_STEM=7_views_slow run
+	$(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=fast RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	  RUN_LOG_NAME_STEM=7_views_fast run
 	@ls -l $(VIEW_RESULTS)/bgu.lef $(VIEW_RESULTS)/bgu_slow.lib $(VIEW_RESULTS)/bgu_fast.lib \
 	  $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.gds
 
@@ -170,12 +172,17 @@ signoff-run:
 # and finished by the stock report and GDS steps. The sign-off run then reads
 # it with -D variant=eco. With those parasitics the flow reads the same hold
 # slack as sign-off (-47.97 ps at FF in R07), so the margin is small.
+# The base database gets a whole sign-off run of its own, whose parasitics
+# the ECO reads, so that its verdict stands beside the ECO's. Its verdict
+# does not stop the ECO, but its parasitics must exist.
 ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
-ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/base-parasitics
+SIGNOFF_BASE_OUT := $(PROJECT_DIR)/build/signoff/bgu-base
+ECO_PARASITICS := $(SIGNOFF_BASE_OUT)
 ECO_HOLD_MARGIN := 5
 
 eco:
-	signoff run signoff/bgu.toml -j 8 --only parasitics --out $(ECO_PARASITICS)
+	signoff run signoff/bgu.toml -j 12 -D variant=base --out $(SIGNOFF_BASE_OUT) || \
+	  echo "eco: the base database is not signed off, see $(SIGNOFF_BASE_OUT)/report.json"
 	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_base.odb

@@ -369,8 +369,8 @@ file                          contents
 ``bgu.gds``                   layout
 ``bgu.v``                     final netlist
 ``bgu.lef``                   abstract view
-``bgu_slow.lib``              Liberty at SS
-``bgu_fast.lib``              Liberty at FF
+``bgu_slow.lib``              Liberty at SS, written with only SS loaded
+``bgu_fast.lib``              Liberty at FF, written with only FF loaded
 ``bgu_SS.spef``, ``_TT``,     parasitics that the sign-off run extracted, one
 ``_FF``                       file a corner
 ``bgu_func_SS.sdc`` and the   constraints of ``func`` and ``shift`` as the
@@ -380,3 +380,10 @@ other modes and corners       sign-off run read them, one file a mode and
 ``manifest.txt``              commit, run, variant, verdict and sha256 of
                               every file
 ============================  =================================================
+
+The Liberty views are written from the final constraints without their
+input driving cells, since the timing model would otherwise count the
+driver of the clock ports into every arc. The integrator's own drivers are
+timed at the top. Each corner is written in a session of its own, because
+with both corners loaded the fast view took the slow clock-to-output
+delays.
