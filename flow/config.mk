@@ -119,12 +119,19 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BGU_SDC_FILE = $(SDC_FILE)
 # The builder's clock-net repair is off, because it also rebuffered the
-# trunk's nets (run R08); its own subtrees span 40 um at most.
+# trunk's nets (run R08); its own subtrees span 40 um at most. Its dummy
+# loads are left out, since our own balancing follows, and each had kept a
+# leaf buffer up to 56 um from its registers (run R12). Its non-default rule
+# doubles the spacing on every layer, the pad layer's 2 um too, and global
+# routing then counted 200 tracks of use for each such net at a gcell edge,
+# so that every overflow left after five iterations lay on one (run R12).
 export CTS_ARGS = -sink_clustering_enable -no_insertion_delay \
+  -apply_ndr none -dont_use_dummy_load \
   -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL"
 
 # ROUTING
 # Clock nets route on M5 to M7, where the tree's wire estimate was made.
+# The layers are set again before global routing (flow/grt_layers.tcl).
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 # The stock repair after global routing is skipped. Its hold repair has no

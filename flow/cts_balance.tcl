@@ -114,6 +114,7 @@ proc median {values} {
 }
 
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set ::subtree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set pad_count 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
@@ -143,6 +144,32 @@ for {set round 0} {$round < 4} {incr round} {
     lappend leaves [list $net $sinks [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   }
   set target [median $all_arrivals]
+
+  # LATE SUBTREES
+  # In the first round, a leaf net whose pins arrive more than 20 ps after
+  # the median gets its buffers up to the clock gate as BUFx16f. A
+  # subtree of 64 registers was built as one buffer driving eight, and was
+  # then about 20 ps later than the smaller subtrees beside it.
+  if {$round == 0} {
+    set upsized [dict create]
+    foreach leaf $leaves {
+      lassign $leaf net sinks mean
+      if {$mean - $target < 20e-12} {
+        continue
+      }
+      set driver [net_driver $net]
+      while {$driver ne "NULL" && [[$driver getMaster] getName] in $::subtree_buffers && ![string match clk_trunk* [$driver getName]]} {
+        dict set upsized [$driver getName] $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+      }
+    }
+    set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    dict for {name driver} $upsized {
+      $driver swapMaster $larger
+    }
+    set upsized [dict size $upsized]
+    utl::info FLW 159 "clock balance: $upsized buffers of late subtrees upsized"
+  }
   set padded 0
   foreach leaf $leaves {
     lassign $leaf net sinks mean

@@ -6,3 +6,10 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# CLOCK LAYERS
+# The database keeps only the signal layers from the floorplan, so without
+# this the clock nets were routed like signals, mostly on M2 and M3 (run
+# R12), while the tree was built and balanced on an M5 wire model.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
