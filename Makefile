@@ -181,7 +181,7 @@ ECO_PARASITICS := $(SIGNOFF_BASE_OUT)
 ECO_HOLD_MARGIN := 5
 
 eco:
-	signoff run signoff/bgu.toml -j 12 -D variant=base --out $(SIGNOFF_BASE_OUT) || \
+	signoff run signoff/bgu.toml -j 8 -D variant=base --out $(SIGNOFF_BASE_OUT) || \
 	  echo "eco: the base database is not signed off, see $(SIGNOFF_BASE_OUT)/report.json"
 	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco

@@ -31,6 +31,7 @@ R08   75511b3  global rt.  default        -0.02     -0.00002  +8.4    2,258     
 R09   50815ba  placement   default        -35.2     -0.27     n/r     n/r           n/r       n/r  100,851  n/r
 R10   71e40a5  global pl.  default        n/r       n/r       n/r     n/r           n/r       n/r  n/r      n/r
 R11   4585c47  global rt.  default        -18.3     -0.044    +9.5    2,418         0         n/r  100,851  34,490
+R13   78a6343  global rt.  default        +0.04     0.0       +9.6    2,533         0         n/r  100,851  34,495
 ====  =======  ==========  =============  ========  ========  ======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
