@@ -11,7 +11,7 @@ was fixed at RTL freeze and does not grow.
 The functions of the ports and registers are given in *Assemblage-BGU
 interface*, and the arithmetic, resets and clocking in *Assemblage-BGU
 specification*. Every measured figure below names the run it comes from.
-Run R07 is the first routed database and is not signed off (see
+Run R12 is the latest routed database and is not signed off (see
 `What is not signed off`_), so its figures will be replaced by those of a
 later run.
 
@@ -83,40 +83,62 @@ with its domain's synchronized reset.
      - edge
      - clock
      - budget (specification)
-     - block Liberty, SS
-     - block Liberty, FF
+     - block Liberty, SS (ps)
+     - block Liberty, FF (ps)
    * - sliced pixels
      - east
      - ``clk``
      - 65%, 613 ps
-     - ``sliced_tvalid`` clock to output 572 ps at the smallest load (R07),
-       other arcs not measured
-     - ``sliced_tvalid`` clock to output 315 ps at the smallest load (R07),
-       other arcs not measured
+     - clock to output: ``sliced_tvalid`` 507, ``sliced_tdata`` 362 to
+       418, ``sliced_tuser`` and ``sliced_tlast`` 386; ``sliced_tready``
+       setup -51, hold 146
+     - clock to output: ``sliced_tvalid`` 320, ``sliced_tdata`` 238 to
+       262, ``sliced_tuser`` and ``sliced_tlast`` 251; ``sliced_tready``
+       setup -66, hold 127
    * - full-resolution pixels
      - west
      - ``clk``
      - 45%, 424 ps
-     - not measured
-     - not measured
+     - ``pixel_tdata`` setup -100 at most, hold 166 at most;
+       ``pixel_tvalid`` setup -109; ``pixel_tready`` clock to output 548
+     - ``pixel_tdata`` setup -108 at most, hold 146 at most;
+       ``pixel_tvalid`` setup -105; ``pixel_tready`` clock to output 336
    * - low-resolution pairs
      - north
      - ``clk``
      - 40%, 377 ps
-     - not measured
-     - not measured
+     - ``pair_tdata`` setup 20 at most, hold 234 at most;
+       ``pair_tvalid`` setup -115; ``pair_tready`` clock to output 589
+     - ``pair_tdata`` setup -35 at most, hold 165 at most;
+       ``pair_tvalid`` setup -87; ``pair_tready`` clock to output 377
    * - AHB-Lite and ``irq``
      - south
      - ``hclk``
      - 50%, 1.25 ns
-     - not measured
-     - not measured
+     - setup: ``haddr`` 442, ``hready`` 524, ``hwdata`` 323, ``hresetn``
+       182; clock to output: ``hrdata`` 257, ``hreadyout`` 264, ``irq``
+       231
+     - setup: ``haddr`` 214, ``hready`` 278, ``hwdata`` 145, ``hresetn``
+       84; clock to output: ``hrdata`` 134, ``hreadyout`` 146, ``irq``
+       123
    * - scan, in ``shift``
      - south
      - both
      - 40% of 10 ns, 4 ns
-     - not measured
-     - not measured
+     - ``scan_in`` setup -105 (``clk`` chains), 6 (``hclk`` chain);
+       ``scan_out`` clock to output 445 (``clk``), 205 (``hclk``)
+     - ``scan_in`` setup -110 and -4; ``scan_out`` clock to output 281
+       and 114
+
+The figures are the largest of each arc's first table entry (the
+smallest input slew and load) in the views of run R12's routed database,
+written from the flow's own extraction. They count from the clock pin of
+the block, so they include the clock insertion delay, which the views give
+as 377.7 to 404.0 ps (latest) and 236.1 to 256.2 ps (earliest) for ``clk``
+at SS, 288.9 to 308.2 and 167.6 to 176.8 ps at FF, and about 70 and 45 ps
+for ``hclk``. A negative setup time means that the data may arrive after
+the clock edge at the pin. R12 is not signed off, and paths through an
+SRAM are estimates, because the SRAM views are typical only.
 
 Notes on the budgets:
 
@@ -162,13 +184,14 @@ two clocks. The top needs no phase relation or balance between them.
 
 The budgets count from the mean clock arrival at the block's port
 registers, so the top must balance its registers on each link against the
-clock as it arrives there, which is the ``clk`` pin plus that delay. In R07
-the mean at SS is 399 ps. Every port register must lie within 47.2 ps (5%
-of the period) of the mean, and in R07 one of them, the port gates' own
-reset synchronizer, is 81.5 ps early at SS. Over all registers the ``clk``
-insertion delay of R07 at SS is 326.6 ps at least, 426.3 ps on average and
-537.3 ps at most. The insertion delays at FF and those of ``hclk`` were not
-recorded for R07.
+clock as it arrives there, which is the ``clk`` pin plus that delay. In R12
+the mean is 282.2 ps at SS, 226.5 ps at TT and 197.9 ps at FF for ``clk``,
+and 81.8, 60.5 and 48.9 ps for ``hclk``. Every port register must lie
+within 47.2 ps (5% of the period) of the mean, and in R12 all of them do at
+every corner. Over all registers the ``clk`` insertion delay of R12 is
+275.0 ps at least, 304.5 ps on average and 411.7 ps at most at SS, and
+190.2, 212.8 and 310.5 ps at FF. The latest pins lie on one leaf net of a
+tree fault that the scripts have since fixed.
 
 In ``shift`` both clocks come from the tester at 10 ns. No chain passes from
 one clock to the other.
@@ -261,12 +284,14 @@ them to the M6 straps.
 ==========================  ==================  ================  ====
 figure                      limit               result            run
 ==========================  ==================  ================  ====
-power on the workload                           61.2 mW           R07
-static drop, VDD            3% per rail         0.58%             R07
-static drop, VSS            3% per rail         0.53%             R07
+power on the workload                           62.7 mW           R12
+static drop, VDD            3% per rail         0.85%             R12
+static drop, VSS            3% per rail         0.77%             R12
 ==========================  ==================  ================  ====
 
-The workload is the bench run ``workload`` on the final netlist. The drop
+The workload is the bench run ``workload`` on the final netlist, at TT.
+Of the 62.7 mW, 10.2 mW are in the clock tree, 1.4 mW are leakage and
+38.8 mW are the macro power that the specification states. The drop
 analysis takes 2 mW for each moment macro and 3 mW for each coefficient
 macro. Drops of the levels add, so the drop of the top grid up to the M9
 pins must fit in the chip's budget beside the block's own.
@@ -275,8 +300,8 @@ Threshold voltages
 ------------------
 
 The block uses LVT, RVT and SLVT cells. SLVT is capped at 28% of cells and
-LVT is free. The flip-flops and the clock tree are LVT. R07 has 808 SLVT
-cells of 114,057 (0.71%).
+LVT is free. The flip-flops are LVT and the clock tree is SLVT. R12 has
+4,528 SLVT cells of 107,724 (4.20%).
 
 Test
 ----
@@ -299,10 +324,9 @@ port              dir  width  function
 Chains 0 to 6 share the core flip-flops in seven vertical slabs of equal
 count, from west to east. Chain 7 holds every fabric flip-flop. Each
 flip-flop passes its inverted output to the next one, so a chain inverts
-once per flip-flop. R07 has 16,199 flip-flops in the eight chains, and its
-shift simulation through every chain on the final netlist passed. The
-length of each chain is in the flow's chain report and was not recorded in
-the run record.
+once per flip-flop. R12 has 16,186 flip-flops in the eight chains (2,288
+or 2,289 in each of chains 0 to 6, 165 in chain 7), and its shift
+simulation through every chain on the final netlist passed.
 
 In ``shift``, ``scan_mode`` is 1, ``rst_n`` and ``hresetn`` are held at 1,
 ``scan_en`` is timed, and both clocks run at 10 ns. In ``func``,
@@ -326,30 +350,30 @@ are estimates:
 What is not signed off
 ----------------------
 
-The block is not signed off. The sign-off run on R07 ended SIGNOFF OPEN
-with 24 checks passed and five open, each listed with its figure (*R07
-Repair after global routing, first routed database*, and *Assemblage-BGU*,
-section "What is closed and what is open"):
+The block is not signed off. The sign-off run on R12 ended SIGNOFF FAIL
+with 25 checks passed, three open and one failed, each listed with its
+figure (*R12 Routed database on R11's placement, and the clock on the wrong
+layers*, and *Assemblage-BGU*, section "What is closed and what is open"):
 
-* Hold misses on the splatter's scan inputs by 9.1 ps at SS, 33.1 ps at TT
-  and 48.0 ps at FF (66 endpoints), in both modes. Setup is met in both
-  modes at SS, TT and FF.
-* Six of 16,209 clock pins exceed the 60 ps clock-pin slew at TT (worst
-  156.6 ps), and one port register lies 81.5 ps from the mean at SS.
-* The scan-enable root net reaches a slew of 348.5 ps against a limit of
-  320 ps, and the eight ``scan_out`` ports have no output buffer.
-* The netlist is not matched to the RTL on part of the solver and on the
-  moment SRAMs' clock pins, although it is proved equal to the synthesized
-  netlist and the gate-level bench passes on it.
-* The locked limits give ``hresetn`` no port budget, so the constraint
-  check rejects the AHB-Lite budget that the SDC gives it.
+* Setup misses by 8.7 ps on one splatter endpoint at SS in ``func``, and
+  hold by 3.8 ps at FF on four write-data pins of one coefficient SRAM (an
+  estimate on the SRAM's typical view). Setup and hold are met at the other
+  corners and in ``shift``.
+* Ten of 16,196 clock pins exceed the 60 ps clock-pin slew at TT (worst
+  175.4 ps), on leaf nets of a tree fault that the scripts have since
+  fixed. Every port register lies within 5% of the period of the mean.
+* Eight pins exceed the 320 ps slew limit at SS by up to 5.2 ps.
+* The run's main figures have moved since they were recorded, so the
+  record check fails until they are recorded again.
 
 The clock tree also misses the project's own bars (insertion up to
-537.3 ps against 377 ps, skew 210.7 ps at SS against 94.3 ps). A timing ECO
-that repairs the hold misses and buffers the scan outputs has been written,
-but no ECO database exists yet. No bench run forces the two core reset
-synchronizers to release on different edges, and the full build has not run
-in one piece from a clean checkout.
+411.7 ps against 377.2 ps, spread 136.7 ps at SS against 94.3 ps). The
+timing ECO that repairs the first three items runs on the routed database
+(``make eco``); no sign-off run exists for its database yet. The tree that
+fixes the clock faults meets the bars on global-route estimates (run R13)
+and has not been routed. The block's Liberty read about 47 ps optimistic
+against a timing run on sign-off's parasitics for ``sliced_tvalid`` and
+``pixel_tdata[0]`` at SS, so its port figures are no sign-off figures.
 
 Hand-off views
 --------------

@@ -10,54 +10,58 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Routed block, run R07](doc/images/routed.png)
+![Routed block, run R12](doc/images/routed.png)
 
-The picture is the routed block of run R07, drawn by `flow/image.py` from
+The picture is the routed block of run R12, drawn by `flow/image.py` from
 the final DEF: cells and fill in blue, macros in purple, signal wires on M4
-(green), M5 (orange, mostly the clock tree), M6 (grey) and M7 (red), ports in
-yellow. The coefficient macros stand at the west edge, the moment macros in
-mirrored pairs at the north edge, and the slicer's output FIFO is the
-island near the east edge.
+(green), M5 (orange), M6 (grey) and M7 (red), ports in yellow. The
+coefficient macros stand at the west edge, the moment macros in mirrored
+pairs at the north edge, and the slicer's output FIFO is the island near
+the east edge.
 
 ## Targets and results
 
-The block is not signed off. The last sign-off run is that of run R07
-(scripts of commit 4a8b83a, RTL of c89cf1c): routed with no violation, a
-GDS, and the whole `signoff run` in both modes at SS, TT and FF with
-extracted parasitics, ending SIGNOFF OPEN. Run R08 (scripts of commit
-75511b3, same RTL) rebuilt the clock tree at its cause and reached global
-routing with setup and hold met there; its detailed routing was stopped
-after 100 minutes, in iteration 1. Run R11 (commit 4585c47) added the
-synthesis that keeps every flop's name and the reviewed tree, and reached
-global routing. No routed database or sign-off run exists for either yet.
-Figures that rest on the SRAMs' typical-only Liberty views (paths through a
-macro, power, IR drop) are estimates. The block is flat, so its flat
-timing is each run's timing.
+The block is not signed off. The latest routed database is run R12
+(commit 8c8af51 from the clock tree on, on R11's synthesis and placement,
+which the same scripts give): detailed routing ended with no violation
+after 2 h 57 min at twelve threads (peak 42.8 GB), and the whole `signoff
+run` on it ended SIGNOFF FAIL. 25 checks pass. Setup, hold and slew miss by
+less than 9 ps and ten clock pins exceed the clock-pin slew limit, all open
+on the pending list, and `record` fails because the main figures have
+moved since they were recorded on R07. Its clock tree was routed with the
+clock nets on M2 and M3 among the signals, because the database does not
+keep the clock layers; run R13 (commit 78a6343) rebuilt the tree with that and
+three other faults fixed, and met setup and hold at global routing with
+the tree within the project's bars there. R13 has not been routed. Figures
+that rest on the SRAMs' typical-only Liberty views (paths through a macro,
+power, IR drop) are estimates. The block is flat, so its flat timing is
+each run's timing.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R07 met in `func` and `shift` at SS, TT and FF (+5.6 ps); on global-route parasitics R08 -0.02 ps and R11 -18.3 ps | signoff `slack`, run R07; flow logs, runs R08 and R11 |
-| hold, SS and FF | 8 ps uncertainty | R07 missed on splatter scan inputs: -9.1 ps at SS, -33.1 ps at TT, -48.0 ps at FF (66 endpoints); on global-route parasitics R08 +8.4 ps after 2,258 hold buffers and R11 +9.5 ps after 2,418 (R07: 9,111) | signoff `slack`, run R07; flow logs, runs R08 and R11 |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R07 routed: 326.6 / 426.3 / 537.3 ps at SS (min, mean, max), skew 210.7 ps. R08 on placement parasitics: 297.3 / 348.1 / 393.1 ps, skew 95.7 ps at SS and 63.2 ps at FF. The committed tree on R11's placement (e7): 325.7 / 346.6 / 385.5 ps, skew 59.8 ps at SS and 55.1 ps at FF; the timed-path skew row reads 124.5 ps at SS, because it counts the clock gates' own checks (design review R10) | `make check-block`, runs R07, R08 and R11 |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R07: 6 of 16,209 clock pins over 60 ps (worst 156.6 ps), one port register 81.5 ps early at SS; not yet measured on R08 | signoff `clocks`, run R07 |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R07: scan-enable root 348.5 ps against 320 ps, eight `scan_out` ports unbuffered. R08 buffers the scan outputs when stitching and has no slew or capacitance miss on global-route parasitics | signoff `electrical`, run R07; flow log, run R08 |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact | bench run `flat`, commit c89cf1c |
-| slice pass, clocks per pixel | at most 1.0 | 1.00 | bench run `workload`, commit c89cf1c |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles; at most 20 pixels held after a stall | bench runs `workload` and `stress`, commit c89cf1c |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 100,860 cells synthesized, 114,057 placed in R07 | signoff `size`, run R07 |
-| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 54.2% routed | flow/config.mk; `make check-block`, run R07 |
-| SLVT share | at most 28% of cells | R07 0.71%; R08 4.13% (the tree in SLVT) | `make check-block`, runs R07 and R08 |
-| signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, clock trunk on M5 to M7; R07's detailed routing ends with 0 violations | run R07; signoff `routing` |
-| static IR drop | at most 3% per rail | 0.58% on VDD, 0.53% on VSS (estimate, 61.2 mW on the workload) | signoff `ir` and `power`, run R07 |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC: nothing outside the 20 rule classes that stock blocks break too; LVS passes; antenna has nothing to judge on ASAP7 and the flow found no violation | signoff `drc`, `lvs`, `antenna`, run R07 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R07 (RTL of c89cf1c) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R07; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on R07's final netlist | signoff, run R07 |
-| netlist against RTL | pass | R07 fails: synthesis put RTL names on other bits. With the synthesis of commit 50815ba every item passes, on the synthesized netlist (R09) and on R11's clock-tree database (23 of 49,839 points on 20,000 random cycles, the rest proved) | signoff `rtl`, runs R07, R09 and R11 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for R07 (`make views`); `make handoff` collects them with a manifest | run R07 |
-| scan chains | every chain shifts | 8 chains, 16,199 flops, all pass on R07's final netlist | `make check-scan-shift`, run R07 |
-| control outputs after reset | never unknown | pass | `make check-xprop`, RTL of c89cf1c |
-| sign-off | SIGNOFF PASS | R07: SIGNOFF OPEN, 24 checks pass, rtl, slack, clocks, electrical and sdc open; the sdc rows are gone since the locked limits gave `hresetn` its budget | `signoff run`, run R07 |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R12 routed: -8.7 ps on one endpoint in `func` at SS, met at TT and FF and in `shift`. R13 at global routing: +0.04 ps | signoff `slack`, run R12; flow log, run R13 |
+| hold, SS and FF | 8 ps uncertainty | R12 routed: -3.8 ps at FF on four write-data pins of one coefficient SRAM (an estimate), met elsewhere, after 2,591 hold buffers (R07: 9,111). R13 at global routing: +9.6 ps after 2,533 | signoff `slack`, run R12; flow log, run R13 |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R12 routed: 275.0 / 304.5 / 411.7 ps at SS (min, mean, max), spread 136.7 ps at SS and 120.3 ps at FF, the tail on one leaf buffer 24 um from its registers. R13 on global-route parasitics: 324.0 / 349.5 / 376.2 ps, spread 52.2 ps at SS and 46.4 ps at FF | `make check-block`, runs R12 and R13 |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R12: port registers within the bar at every corner; 10 of 16,196 clock pins over 60 ps at TT (worst 175.4 ps, the same leaf net) | signoff `clocks`, run R12 |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R12: eight pins up to 5.2 ps over the 320 ps slew limit at SS; every port buffered, no capacitance miss | signoff `electrical`, run R12 |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on R12's final netlist from four starts | bench run `flat`; signoff `gatesim`, run R12 |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on R12's final netlist | bench run `workload`; signoff `gatesim`, run R12 |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on R12's final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim`, run R12 |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 107,724 routed | signoff `size` and `make check-block`, run R12 |
+| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.5% routed | flow/config.mk; `make check-block`, run R12 |
+| SLVT share | at most 28% of cells | 4.20% (the tree in SLVT) | `make check-block`, run R12 |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7; detailed routing ends with 0 violations | signoff `routing`, `make check-block`, run R12 |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.77% on VSS (estimate) | signoff `ir`, run R12 |
+| power on the workload | none set | 62.7 mW at TT, 10.2 mW of it in the clock tree and 38.8 mW the stated macro power (estimate; activity from the bench run `workload` on the final netlist) | signoff `power`, run R12 |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | no violation outside the classes that stock blocks break too; LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna`, run R12 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R12 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R12; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on R12's final netlist | signoff, run R12 |
+| netlist against RTL | pass | passes on R12's final netlist | signoff `rtl`, run R12 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for R12 (`make views`, one corner a session, without input driving cells); `make handoff` found every file of R12 and refused it, because the sign-off run failed | run R12 |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on R12's final netlist | `make check-scan-shift`, run R12 |
+| control outputs after reset | never unknown | pass | `make check-xprop` in CI |
+| sign-off | SIGNOFF PASS | R12: SIGNOFF FAIL, 25 checks pass; `slack`, `clocks` and `electrical` open (figures above), `record` failed (power 62.7 against 61.2 mW, wire length 630,714 against 556,420 um, cell area, hold slack and endpoint count moved since R07, and were not recorded again) | `signoff run`, run R12 |
 
 ## RTL freeze
 
@@ -82,21 +86,24 @@ Closed:
   mutants in CI;
 * constraints for `func` and `shift`, the synthesis script, the floorplan,
   pins, power grid, scan swap and stitching, placement, the clock-gate
-  merge and clone hooks, our own clock trunk with balanced leaves and
-  chains stitched again by leaf, the repair after the tree and after global
-  routing, and the timing ECO stage (`flow/`);
-* the clock tree at its cause (run R08): insertion at SS from 345.7 /
-  456.5 / 638.4 ps with the stock tree builder to 297.3 / 348.1 / 393.1 ps,
-  and the spread from 292.8 to 95.7 ps, on one placement and before repair
-  (`runs/r08_clock_tree.rst`). Hold then needed 1,364 buffers after the
-  tree and 894 after global routing, against 9,111 in R07;
-* the `rtl` mismatch diagnosed: synthesis widened two solver arrays and
-  recoded the state registers under other bits' RTL names; the synthesis
-  script now keeps every name (`runs/r09_rtl_register_names.rst`);
-* CI through global placement in 19.7 minutes (`runs/r10_ci_time.rst`);
-* the first routed database and GDS (run R07), with `signoff` passing
-  placement, macros, grid, routing, DRC, LVS, parasitics, corners, power,
-  IR, equivalence, structure, crossings and the gate-level bench;
+  clones, our own clock trunk with balanced leaves and chains stitched
+  again by leaf, the repair after the tree and after global routing, the
+  timing ECO stage and the views (`flow/`);
+* a routed database with no router violation and the whole sign-off run on
+  it (run R12, `runs/r12_routed.rst`): placement, macros, grid, routing,
+  LVS, parasitics, corners, crossings, equivalence, structure, the
+  gate-level bench with both measurements, power, IR and the constraint
+  checks pass, and setup, hold and slew miss by less than 9 ps;
+* the clock tree at its causes: our own trunk (R08, spread from 292.8 to
+  95.7 ps against the stock builder), and in R12 the clock nets that were
+  routed on M2 and M3, the dummy loads that held leaf buffers away from
+  their registers and the non-default rule that global routing counted as
+  200 tracks. With those fixed, R13's tree meets both of the project's bars
+  at SS on global-route parasitics (376.2 ps latest, 52.2 ps spread), and
+  setup and hold are met there;
+* the `rtl` mismatch diagnosed and fixed in synthesis
+  (`runs/r09_rtl_register_names.rst`);
+* CI through global placement in about 20 minutes (`runs/r10_ci_time.rst`);
 * the project's own checks, each shown failing on a bad input
   (`scripts/`, `tb/`): scan shift through every chain, the four-state reset
   check, the block check, the release of the two core reset synchronizers
@@ -105,29 +112,32 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or below):
 
-* no routed database, sign-off run or ECO exists for R08 or R11; `make
-  signoff` has not run from a clean checkout in one piece, and the ECO
-  stage has not been shown converging. The next run is that one;
-* detailed routing is still slow: R08 began with 21,326 violations after
-  iteration 0 (52 minutes at twelve threads), mostly on M2 (6,501
-  end-of-line keep-outs, 5,059 rechecks, 1,569 shorts), against 25,629 for
-  R07, although pin access fell from about 13 minutes to 2. The padding and
-  the layer adjustments did not reach the cause (`runs/r08_clock_tree.rst`);
-* the tree's review found four faults in R08 (design review R9 to R12).
-  The builder's clock-net repair rebuffered the trunk's root net unevenly
-  (now off, with a repeater on each root arm), and the early coefficient
-  SRAMs now get delay chains ahead of their clock buffers. On R11's
-  placement the tree then spreads 59.8 ps at SS and 55.1 ps at FF, but its
-  latest pin is 385.5 ps at SS against 377.2 ps on placement parasitics
-  (`runs/r11_fixed_synthesis.rst`). Merging small gate clones made the
-  spread worse and was taken out again. The timed-path skew row of the
-  block check counts the clock gates' own checks and reads 124.5 ps (open);
-* the new synthesis costs setup: R11 reached -18.3 ps after the repair at
-  global routing, where R08 reached -0.02 ps, on the moment-SRAM read
-  paths;
-* R07's sign-off misses (hold on scan inputs, clock-pin slew, one port
-  register, the scan-enable root and the scan outputs) stand in
-  `signoff/pending` until a routed run replaces them;
+* R12 misses setup by 8.7 ps on one endpoint, hold by 3.8 ps at FF on four
+  SRAM write-data pins and the slew limit by up to 5.2 ps on eight pins.
+  These are the ECO stage's work (`make eco`). On R12 it repaired them on
+  sign-off's parasitics with one threshold swap, one slew buffer and 64 hold
+  buffers and rerouted 134 nets, but its detailed routing works over the
+  whole block, and no sign-off run exists for its database
+  (`runs/r12_routed.rst`);
+* R12's tree misses the project's bars on its routed parasitics
+  (411.7 ps latest, 136.7 ps spread at SS) and ten clock pins exceed 60 ps
+  at TT. The cause is found and fixed in R13, which has not been routed;
+* `make signoff` has not yet run from a clean checkout in one piece. R12
+  started from R11's placement, which the same scripts give, and detailed
+  routing alone took 2 h 57 min at twelve threads with a peak of 42.8 GB,
+  so the whole build takes well over the five hours aimed at. The
+  router's violations after the first iterations lie evenly over the core,
+  mostly M2 end-of-line keep-outs; their cause is not found;
+* insertion delay and skew of R13 are judged on global-route estimates
+  only; on placement parasitics its latest pin reads 381.2 ps;
+* sign-off's `record` check fails on R12, because the main figures (power,
+  wire length, cell area, hold slack, endpoints) have moved since R07 and
+  `runs/signoff.csv` has not been recorded again; it is to be recorded from
+  the run that signs off;
+* the block's Liberty reads about 47 ps optimistic against a timing run on
+  sign-off's parasitics, both for the clock to output of `sliced_tvalid`
+  and for the setup of `pixel_tdata[0]` at SS; the cause is not separated
+  (`runs/r12_routed.rst`);
 * the cell count is twice the plan's first estimate
   (`runs/r01_first_synthesis.rst`);
 * three mutants of the default draw cannot be seen at the ports: the
@@ -204,9 +214,12 @@ minutes on an otherwise idle machine.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
-the results repeat; detailed routing alone takes about three hours), the
-timing ECO on the routed database (`make eco`), the views of the ECO
-database (LEF, Liberty for each corner, netlist, SPEF), `signoff run` on
-every check, and the own checks (`check-scan-shift`, `check-xprop`,
-`check-reset-release`, `check-sram-models`, `check-block`). `make handoff
-HANDOFF_RUN=...` then collects the hand-off views with a manifest.
+the results repeat; detailed routing alone took 2 h 57 min in run R12), a
+whole `signoff run` on that database, whose parasitics the timing ECO on
+the routed database then reads (`make eco`), the views of the ECO database
+(LEF, and Liberty for each corner written in a session of its own), `signoff
+run` on every check of the ECO database, and the own checks
+(`check-scan-shift`, `check-xprop`, `check-reset-release`,
+`check-sram-models`, `check-block`). `make handoff HANDOFF_RUN=...` then
+collects the hand-off views with a manifest, and refuses a sign-off run
+that failed.
