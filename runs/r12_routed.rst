@@ -24,7 +24,7 @@ Global routing and its repair
 
 Global routing needed ten extra iterations to remove overflow and ended
 with none, at 827,877 um. The repair after it fixed 29 slew nets, took setup
-from -193 ps to +0.1 ps, and then found 673 hold endpoints, the worst at
+from -153.3 ps to +0.1 ps, and then found 673 hold endpoints, the worst at
 -76.7 ps::
 
     Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
@@ -93,7 +93,7 @@ on a global-routed copy):
   took the latest pin from 385.5 to 379.7 ps on placement parasitics.
   Making the gate an ICGx4 as well was worse (380.8 ps) and was dropped.
 
-Before the hold repair, at SS and FF:
+On the clock-tree databases, before the repair after global routing:
 
 ========================================  =====================  =====================  =====================
 clk on global-route parasitics            R12 as run             e10b                   e11, all four fixes
