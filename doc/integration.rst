@@ -154,8 +154,9 @@ Notes on the budgets:
   this mode.
 
 The Liberty views are written from the routed database with the
-functional constraints and propagated clocks, each corner in a session of
-its own, on the flow's own extraction rather than on the sign-off SPEF.
+functional constraints without input driving cells and with propagated
+clocks, each corner in a session of its own, on the flow's own extraction
+rather than on the sign-off SPEF.
 Their clock-to-output arcs therefore include the block's clock insertion
 delay, and they describe the functional mode only. The top must time
 ``shift`` from the netlist, the SPEF and the shift constraints of the
@@ -185,8 +186,9 @@ two clocks. The top needs no phase relation or balance between them.
 The budgets count from the mean clock arrival at the block's port
 registers, so the top must balance its registers on each link against the
 clock as it arrives there, which is the ``clk`` pin plus that delay. In R12
-the mean is 282.2 ps at SS, 226.5 ps at TT and 197.9 ps at FF for ``clk``,
-and 81.8, 60.5 and 48.9 ps for ``hclk``. Every port register must lie
+the mean arrival that sign-off counts the budgets from is 282.2 ps at SS,
+226.5 ps at TT and 197.9 ps at FF for ``clk``, and 81.8, 60.5 and 48.9 ps
+for ``hclk``. Every port register must lie
 within 47.2 ps (5% of the period) of the mean, and in R12 all of them do at
 every corner. Over all registers the ``clk`` insertion delay of R12 is
 275.0 ps at least, 304.5 ps on average and 411.7 ps at most at SS, and

@@ -294,6 +294,27 @@ for the per-pin round, and rerouted the 134 nets on new or changed cells::
     [INFO FLW-0151] ECO: round 0, 0 hold misses left
     [INFO FLW-0150] ECO: 134 nets to reroute
 
-Its detailed routing then worked over the whole block rather than the 134
-nets: iteration 0 was at 10% after 3 min 29 s with no violation and
-17.3 GB, against 1 min 42 s and 12.0 GB in the base routing.
+The repair took about five minutes. Its detailed routing then worked over
+the whole block rather than the 134 nets: iteration 0 was at 10% after
+3 min 29 s and at 20% after 11 min 15 s, with no violation and 35.7 GB,
+against 1 min 47 s and 5 min 07 s in the base routing. At that rate the
+reroute costs as much as the base routing, so it was stopped, and the ECO
+database has neither a GDS nor a sign-off run. The stage as written does
+not meet its purpose on this block: the next step is a reroute limited to
+the changed nets, for instance by routing a copy that holds only those
+nets and splicing their wires back, or by keeping every other net's wiring
+fixed in the router, and it must be shown on this database before it goes
+into ``make signoff``.
+
+Not run or not checked
+----------------------
+
+* The ECO database was not finished, so ``make eco``, the views of the
+  ECO variant and the sign-off run on it are not shown.
+* ``make signoff`` did not run in one piece: R12 began from R11's
+  placement, and the own checks of the chain (``check-xprop``,
+  ``check-reset-release``, ``check-sram-models``) were not run on it here;
+  ``check-block`` and ``check-scan-shift`` were run on the base database
+  by hand.
+* ``runs/signoff.csv`` was not recorded again, so ``record`` fails.
+* R13 was not routed, and its tree is judged on global-route estimates.

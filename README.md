@@ -114,11 +114,13 @@ Open (each in `signoff/pending` with its figure, or below):
 
 * R12 misses setup by 8.7 ps on one endpoint, hold by 3.8 ps at FF on four
   SRAM write-data pins and the slew limit by up to 5.2 ps on eight pins.
-  These are the ECO stage's work (`make eco`). On R12 it repaired them on
-  sign-off's parasitics with one threshold swap, one slew buffer and 64 hold
-  buffers and rerouted 134 nets, but its detailed routing works over the
-  whole block, and no sign-off run exists for its database
-  (`runs/r12_routed.rst`);
+  These are the ECO stage's work (`make eco`). On R12 it read sign-off's
+  slacks exactly and repaired them with one threshold swap, one slew
+  buffer and 64 hold buffers, but its detailed routing then worked over the
+  whole block (20% of iteration 0 after 11 minutes, as slow as the base
+  routing) instead of the 134 changed nets, and it was stopped. The ECO
+  stage needs a reroute limited to the changed nets, and no ECO database
+  or sign-off run on one exists (`runs/r12_routed.rst`);
 * R12's tree misses the project's bars on its routed parasitics
   (411.7 ps latest, 136.7 ps spread at SS) and ten clock pins exceed 60 ps
   at TT. The cause is found and fixed in R13, which has not been routed;
