@@ -304,7 +304,10 @@ not meet its purpose on this block: the next step is a reroute limited to
 the changed nets, for instance by routing a copy that holds only those
 nets and splicing their wires back, or by keeping every other net's wiring
 fixed in the router, and it must be shown on this database before it goes
-into ``make signoff``.
+into ``make signoff``. The routed database still carries global-route
+guides for 107,329 of its 107,406 nets, and the router routes every net
+that has guides, so clearing the guides of the untouched nets before the
+reroute is the first thing to try; it has not been tried.
 
 Not run or not checked
 ----------------------
