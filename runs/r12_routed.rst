@@ -307,7 +307,7 @@ fixed in the router, and it must be shown on this database before it goes
 into ``make signoff``. The routed database still carries global-route
 guides for 107,329 of its 107,406 nets. A second ECO round cleared the
 guides of the 107,260 untouched nets before the reroute: track assignment
-then handled 761 wires instead of 818,041, but iteration 0 still worked
+then handled 761 wires instead of 819,041, but iteration 0 still worked
 over every tile at the same pace (10% after 4 min 11 s, 17.2 GB, with CI
 running beside it), so the router's time follows the block, not the
 change, and that round was stopped too. The next attempt is to route the
