@@ -118,7 +118,8 @@ Open (each in `signoff/pending` with its figure, or below):
   slacks exactly and repaired them with one threshold swap, one slew
   buffer and 64 hold buffers, but its detailed routing then worked over the
   whole block (20% of iteration 0 after 11 minutes, as slow as the base
-  routing) instead of the 134 changed nets, and it was stopped. The ECO
+  routing) instead of the 134 changed nets, and it was stopped; a second
+  round with the untouched nets' guides cleared was no faster. The ECO
   stage needs a reroute limited to the changed nets, and no ECO database
   or sign-off run on one exists (`runs/r12_routed.rst`);
 * R12's tree misses the project's bars on its routed parasitics
