@@ -203,8 +203,10 @@ whose nets were routed on M2 and M3 and whose leaf buffers stood up to
 411.7 ps) are the ``u_moments.u_slice0.held_b`` registers on
 ``clkbuf_3_3__f__003660_``, the leaf buffer that the dummy load kept 24 um
 away, and the next ones (375 ps) hang on ``clkbuf_3_2__f__003659_`` of the
-same slice, so the tail is the fault that R13 removes. ``make check-scan-shift`` on the routed
-database passed: 8 chains, 16,186 flops, no failure.
+same slice, so the tail is the fault that R13 removes.
+
+``make check-scan-shift`` on the routed database passed: 8 chains, 16,186
+flops, no failure.
 
 The sign-off run
 ----------------
