@@ -213,7 +213,9 @@ block check's failure test and `signoff run --early`. CI took 19.7 minutes
 in run R10, measured while two other flows shared the machine. `.ci/run`
 on a clean clone of commit a58bfe3, with the reset release and SRAM model
 checks added and the package installation included, passed in 23.9
-minutes on an otherwise idle machine.
+minutes on an otherwise idle machine, and on a clean clone of commit
+664af00 in 24.9 minutes, with an ECO round running beside it for part of
+the time.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
