@@ -163,26 +163,28 @@ views:
 	@ls -l $(VIEW_RESULTS)/bgu.lef $(VIEW_RESULTS)/bgu_slow.lib $(VIEW_RESULTS)/bgu_fast.lib \
 	  $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/6_final.gds
 
+# The signing run writes its main figures to runs/signoff.csv, which is
+# committed from it, so that the record check compares later runs with it.
+SIGNOFF_FLAGS := --record
+
 signoff-run:
-	signoff run signoff/bgu.toml -j 8 -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
+	signoff run signoff/bgu.toml -j 8 $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # ECO
 # Setup and hold repair on the routed database with parasitics extracted by
-# the sign-off tool from the base database, written as the flow variant eco
-# and finished by the stock report and GDS steps. The sign-off run then reads
+# the sign-off tool from the base database, then detailed routing of the
+# changed nets alone, written as the flow variant eco and finished by the
+# stock report and GDS steps. The sign-off run then reads
 # it with -D variant=eco. With those parasitics the flow reads the same hold
 # slack as sign-off (-47.97 ps at FF in R07), so the margin is small.
-# The base database gets a whole sign-off run of its own, whose parasitics
-# the ECO reads, so that its verdict stands beside the ECO's. Its verdict
-# does not stop the ECO, but its parasitics must exist.
+# Only the extraction of the sign-off run is made for the base database,
+# in about 15 minutes against 51 for the whole run (run R12).
 ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
-SIGNOFF_BASE_OUT := $(PROJECT_DIR)/build/signoff/bgu-base
-ECO_PARASITICS := $(SIGNOFF_BASE_OUT)
+ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/bgu-base-parasitics
 ECO_HOLD_MARGIN := 5
 
 eco:
-	signoff run signoff/bgu.toml -j 8 -D variant=base --out $(SIGNOFF_BASE_OUT) || \
-	  echo "eco: the base database is not signed off, see $(SIGNOFF_BASE_OUT)/report.json"
+	signoff run signoff/bgu.toml -j 8 --only parasitics -D variant=base --out $(ECO_PARASITICS)
 	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_base.odb
@@ -191,6 +193,8 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(ECO_WORK)/6_1_fill.sdc $(ECO_WORK)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 

@@ -1,9 +1,9 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run as its own flow variant (make eco). It reads a copy of the routed and
 # filled database of the base variant with the sign-off run's parasitics,
-# repairs setup and hold, reroutes only what the repair touched and writes
-# 6_1_fill of the ECO variant, from which the stock final report and GDS
-# steps run.
+# repairs setup and hold, legalizes the new cells and routes the changed
+# nets globally. It writes 6_0_eco with the lists of changed nets and
+# cells, which flow/eco_route.tcl reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables final
 load_design 6_0_base.odb 6_0_base.sdc
@@ -84,12 +84,14 @@ check_placement -verbose
 # The wires of every net on a new, resized or moved cell are removed, and
 # global and detailed routing route them again around the untouched wires.
 set changed_nets [dict create]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend changed_insts $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -105,10 +107,12 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 150 "ECO: [dict size $changed_nets] nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set listing [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $listing [join [dict keys $changed_nets] \n]
+close $listing
+set listing [open $::env(RESULTS_DIR)/6_0_eco_insts.txt w]
+puts $listing [join $changed_insts \n]
+close $listing
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc

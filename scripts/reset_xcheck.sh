@@ -8,28 +8,14 @@ fail() {
 }
 
 project=$(cd "$(dirname "$0")/.." && pwd)
-for name in FLOW_HOME XPROP_RTL XPROP_WORK; do
-  [ -n "${!name:-}" ] || fail "$name is not set"
-done
+source "$project/scripts/rtl_sources.sh"
+require_vars FLOW_HOME XPROP_RTL XPROP_WORK
 work=$XPROP_WORK
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
 
 # SOURCES
-# The RTL files are those of design.json, taken from XPROP_RTL. The clock
-# gate cell comes from the kit's own four-state model.
-files=$(python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1]))["files"]:
-    print(name.split("/")[-1])
-' "$project/design.json") || fail "cannot read design.json"
-sources=()
-for file in $files; do
-  [ -f "$XPROP_RTL/$file" ] || fail "no $XPROP_RTL/$file"
-  sources+=("$XPROP_RTL/$file")
-done
-cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cell_models" ] || fail "no $cell_models"
+collect_sources "$XPROP_RTL"
 
 # SIMULATION
 iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb "$project/tb/reset_xcheck_tb.sv" "${sources[@]}" \

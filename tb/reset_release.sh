@@ -8,9 +8,8 @@ fail() {
 }
 
 project=$(cd "$(dirname "$0")/.." && pwd)
-for name in FLOW_HOME RELEASE_RTL RELEASE_WORK; do
-  [ -n "${!name:-}" ] || fail "$name is not set"
-done
+source "$project/scripts/rtl_sources.sh"
+require_vars FLOW_HOME RELEASE_RTL RELEASE_WORK
 work=$RELEASE_WORK
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
@@ -19,18 +18,7 @@ cd "$project" || fail "cannot enter $project"
 # SOURCES
 # RELEASE_RTL may name a copy of the RTL with a fault of tests/cases/faults
 # applied, on which the check must fail.
-files=$(python3 -c '
-import json, sys
-for name in json.load(open(sys.argv[1]))["files"]:
-    print(name.split("/")[-1])
-' "$project/design.json") || fail "cannot read design.json"
-sources=()
-for file in $files; do
-  [ -f "$RELEASE_RTL/$file" ] || fail "no $RELEASE_RTL/$file"
-  sources+=("$RELEASE_RTL/$file")
-done
-cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cell_models" ] || fail "no $cell_models"
+collect_sources "$RELEASE_RTL"
 
 # BUILD
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-SPECIFYIGN \

@@ -1,0 +1,187 @@
+# DETAILED ROUTING OF THE ECO
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables final
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+proc read_names {file} {
+  set listing [open $file]
+  set names [split [string trim [read $listing]] \n]
+  close $listing
+  return $names
+}
+set changed [dict create]
+foreach name [read_names $::env(RESULTS_DIR)/6_0_eco_nets.txt] {
+  dict set changed $name 1
+}
+
+# CHANGED CELLS
+# Held wires or vias on M1 and M2 over a new, resized or moved cell can leave
+# its pins without access (a short and DRT-0300 in run R12's ECO), so nets
+# with such wires are routed again as well. The cells' outlines, widened by 0.1 um,
+# are sorted into 2 um bins for the search.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {2 * $dbu}]
+set margin [expr {$dbu / 10}]
+set blocking_layers {M1 V1 M2 V2}
+set bins [dict create]
+foreach name [read_names $::env(RESULTS_DIR)/6_0_eco_insts.txt] {
+  set box [[$block findInst $name] getBBox]
+  set outline [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $outline x1 y1 x2 y2
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      dict lappend bins $i,$j $outline
+    }
+  }
+}
+
+proc over_changed_cell {bins bin x1 y1 x2 y2} {
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} {
+        continue
+      }
+      foreach outline [dict get $bins $i,$j] {
+        lassign $outline u1 v1 u2 v2
+        if {$x1 < $u2 && $x2 > $u1 && $y1 < $v2 && $y2 > $v1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# HELD WIRES
+# The router rips up and reroutes every net in each tile of its first
+# iterations, so on a routed database it would route the whole block again
+# (run R12's ECO). Each other signal net is therefore marked special for
+# the routing, with its wires copied as special wiring, which the router
+# reads as fixed metal. Only the changed nets are routed. Held nets lose
+# their route guides, which the router otherwise checks against their pins
+# (DRT-0218). The copies are removed afterwards and the nets' own wires are
+# left as they were.
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set shapes {}
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getUpperLayer]
+        lappend shapes [list via $via [$point getX] [$point getY] [$layer getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list wire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set held {}
+set held_shapes 0
+set held_entries 0
+set missing {}
+set blocking 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {[dict exists $changed [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend missing [$net getName]
+    }
+    continue
+  }
+  set shapes [wire_shapes $wire]
+  set over 0
+  foreach shape $shapes {
+    lassign [lrange $shape end-4 end] layer x1 y1 x2 y2
+    if {$layer in $blocking_layers && [over_changed_cell $bins $bin $x1 $y1 $x2 $y2]} {
+      set over 1
+      break
+    }
+  }
+  if {$over} {
+    odb::dbWire_destroy $wire
+    dict set changed [$net getName] 1
+    incr blocking
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+    }
+  }
+  incr held_shapes [llength $shapes]
+  incr held_entries [$wire count]
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+utl::info FLW 160 "ECO: [llength $held] nets held with $held_shapes shapes, [dict size $changed] nets to route, $blocking of them over changed cells"
+if {[llength $missing] > 0} {
+  utl::error FLW 161 "ECO: [llength $missing] unchanged nets have no wire, for example [lindex $missing 0]"
+}
+
+# ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# RESTORE
+set restored_entries 0
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 162 "ECO: held net [$net getName] lost its wire"
+  }
+  incr restored_entries [$wire count]
+}
+if {$restored_entries != $held_entries} {
+  utl::error FLW 163 "ECO: held wires changed from $held_entries to $restored_entries wire entries"
+}
+set unrouted 0
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 164 "ECO: $unrouted changed nets have no wire after routing"
+}
+utl::info FLW 165 "ECO: held wires unchanged ($held_entries wire entries), every changed net routed"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
