@@ -266,7 +266,8 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid.
-In R07 the sign-off run fed each net through 18 pin shapes on M9.
+Each net has 18 pin shapes on M9, one on every strap (counted in the
+database of run R13).
 
 =========  ======================  ==========  ==========
 layer      use                     width (um)  pitch (um)

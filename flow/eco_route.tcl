@@ -1,7 +1,7 @@
 # DETAILED ROUTING OF THE ECO
-source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables final
-load_design 6_0_eco.odb 6_0_eco.sdc
+# Routing needs no timing, so the database is read without the libraries
+# and the constraints are copied as they are.
+read_db $::env(RESULTS_DIR)/6_0_eco.odb
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -62,8 +62,12 @@ proc over_changed_cell {bins bin x1 y1 x2 y2} {
 # the routing, with its wires copied as special wiring, which the router
 # reads as fixed metal. Only the changed nets are routed. Held nets lose
 # their route guides, which the router otherwise checks against their pins
-# (DRT-0218). The copies are removed afterwards and the nets' own wires are
-# left as they were.
+# (DRT-0218), and their cell pins are disconnected while the router runs,
+# because it crashed writing back the access points of pins on special nets
+# (run R12's ECO). Ports stay connected, since the router crashes reading a
+# port without a net. Their own wires are detached from them meanwhile,
+# because the router's write-back destroyed them (run R13's ECO). The
+# copies are then removed, and the pins and wires attached again.
 proc wire_shapes {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -140,8 +144,13 @@ foreach net [$block getNets] {
   incr held_shapes [llength $shapes]
   incr held_entries [$wire count]
   $net clearGuides
+  set terms [$net getITerms]
+  foreach term $terms {
+    $term disconnect
+  }
   $net setSpecial
-  lappend held $net
+  $wire detach
+  lappend held [list $net $terms $wire]
 }
 utl::info FLW 160 "ECO: [llength $held] nets held with $held_shapes shapes, [dict size $changed] nets to route, $blocking of them over changed cells"
 if {[llength $missing] > 0} {
@@ -153,16 +162,25 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # RESTORE
 set restored_entries 0
-foreach net $held {
+set stray 0
+foreach entry $held {
+  lassign $entry net terms wire
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    utl::error FLW 162 "ECO: held net [$net getName] lost its wire"
+  foreach term $terms {
+    $term connect $net
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stray
+  }
+  $wire attach $net
   incr restored_entries [$wire count]
+}
+if {$stray > 0} {
+  utl::warn FLW 162 "ECO: the router wrote wires for $stray held nets, which were replaced by the held ones"
 }
 if {$restored_entries != $held_entries} {
   utl::error FLW 163 "ECO: held wires changed from $held_entries to $restored_entries wire entries"
@@ -184,4 +202,4 @@ global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
