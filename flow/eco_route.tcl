@@ -55,6 +55,44 @@ proc over_changed_cell {bins bin x1 y1 x2 y2} {
   return 0
 }
 
+# PATCHES
+# The wire path iterator below leaves out the router's patches (RECT in a
+# DEF), 183,637 of them in run R13, and routes drawn without them broke the
+# spacing rules against them (run R13's ECO). They are read from a DEF of
+# the database instead.
+set def_file $::env(RESULTS_DIR)/6_0_eco.def
+write_def $def_file
+set patches [dict create]
+set layers [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set layers [$layer getName] $layer
+}
+set def [open $def_file]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net_name [string map {\\ {}} $name]
+  } elseif {[regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} {
+    dict lappend patches $net_name [list wire [dict get $layers $layer] \
+      [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] $layer \
+      [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
+}
+close $def
+file delete $def_file
+set patch_count 0
+dict for {name list} $patches {
+  incr patch_count [llength $list]
+}
+utl::info FLW 166 "ECO: $patch_count patches on [dict size $patches] nets read"
+
 # HELD WIRES
 # The router rips up and reroutes every net in each tile of its first
 # iterations, so on a routed database it would route the whole block again
@@ -119,6 +157,9 @@ foreach net [$block getNets] {
     continue
   }
   set shapes [wire_shapes $wire]
+  if {[dict exists $patches [$net getName]]} {
+    lappend shapes {*}[dict get $patches [$net getName]]
+  }
   set over 0
   foreach shape $shapes {
     lassign [lrange $shape end-4 end] layer x1 y1 x2 y2
