@@ -238,11 +238,10 @@ the covering test or run does not exist or has not passed yet.
        gate they fall behind in the same way.
      - Clock-tree run with the block check's insertion and skew bars;
        equivalence of the final netlist; bench.
-     - Open: bench, gate-level bench and equivalence pass on the routed
-       R07 and R12 databases. R12's registers arrive 275 to 412 ps from
-       ``clk`` at SS (extracted), over the block check's bars, with the tail
-       on one leaf net (run R12); R13's tree meets the bars on global-route
-       parasitics and has not been routed
+     - Passed: bench, gate-level bench and equivalence pass on the routed
+       R07, R12 and R13 databases. R13's registers arrive 290.2 to 355.9 ps
+       from ``clk`` at SS on sign-off's extraction, a spread of 65.7 ps, and
+       ``make check-block`` passes (run R13; R12 missed with 136.7 ps)
    * - R8
      - The core reset's first synchronizer stage drives both the last stage
        and the port-gate copy. A first stage that drives two flops is not a
@@ -270,8 +269,9 @@ the covering test or run does not exist or has not passed yet.
        clock-net repair, and a trunk depth report that fails on unequal
        depths.
      - Clock-tree stage of the next run, with ``make check-block``.
-     - Fixed in the scripts. R12 routed the tree with equal arms; its
-       latest pins hang on a leaf net, not on the trunk (run R12).
+     - Fixed in the scripts. R12 and R13 routed the tree with equal arms;
+       R12's latest pins hung on a leaf net, not on the trunk, and R13
+       meets the block check's bars (runs R12 and R13).
    * - R10
      - The timed-path skew row of the block check takes
        ``report_clock_skew -setup``, which includes the clock-gating checks.

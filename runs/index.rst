@@ -32,7 +32,8 @@ R09   50815ba  placement   default        -35.2     -0.27     n/r      n/r      
 R10   71e40a5  global pl.  default        n/r       n/r       n/r      n/r           n/r       n/r  n/r      n/r
 R11   4585c47  global rt.  default        -18.3     -0.044    +9.5     2,418         0         n/r  100,851  34,490
 R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF  2,591         0         0    100,851  34,682
-R13   78a6343  global rt.  default        +0.04     0.0       +9.6     2,533         0         n/r  100,851  34,495
+R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533         0         0    100,851  34,543
+R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
 ====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -54,7 +55,9 @@ placement. R11 is given like R08, with the new synthesis. R12 is routed;
 its slack and hold figures are the sign-off run's, worst of SS, TT and FF,
 its DRC column the router's count, and its area the routed design area.
 R13 is R12's placement with the fixed tree, to global routing at four
-threads, given like R08.
+threads and routed at twelve, given like R12. R13e is R13 after the timing
+ECO (repair with sign-off's parasitics, then routing of the changed nets
+alone); its DRC column is sign-off's count of router-rule violations.
 
 Records:
 
@@ -85,5 +88,8 @@ Records:
   the fixed tree to global routing (R13), and the sign-off run.
 * ``r10_ci_time.rst``: CI's time by item, the flow cut after global
   placement, and the floorplan check on a globally placed database.
+* ``r13_routed.rst``: the fixed tree routed, detailed routing four times
+  faster without the tree builder's non-default rule, the sign-off run on
+  it, and the ECO's own routing of the changed nets alone.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
   --record`` on R07; the ``record`` check compares later runs with it.
