@@ -78,7 +78,7 @@ while {[gets $def line] >= 0} {
     break
   }
   if {[regexp {^\s*- (\S+)} $line -> name]} {
-    set net_name [string map {\\ {}} $name]
+    set net_name $name
   } elseif {[regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} {
     dict lappend patches $net_name [list wire [dict get $layers $layer] \
       [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] $layer \
