@@ -34,6 +34,7 @@ R11   4585c47  global rt.  default        -18.3     -0.044    +9.5     2,418    
 R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF  2,591         0         0    100,851  34,682
 R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533         0         0    100,851  34,543
 R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
+R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         31   100,851  34,548
 ====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -58,6 +59,7 @@ R13 is R12's placement with the fixed tree, to global routing at four
 threads and routed at twelve, given like R12. R13e is R13 after the timing
 ECO (repair with sign-off's parasitics, then routing of the changed nets
 alone); its DRC column is sign-off's count of router-rule violations.
+R14 is ``make signoff`` from a clean checkout, given like R13e.
 
 Records:
 
@@ -91,5 +93,7 @@ Records:
 * ``r13_routed.rst``: the fixed tree routed, detailed routing four times
   faster without the tree builder's non-default rule, the sign-off run on
   it, and the ECO's own routing of the changed nets alone.
+* ``r14_clean_signoff.rst``: ``make signoff`` from a clean checkout, its
+  time by step and its sign-off run.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
-  --record`` on R07; the ``record`` check compares later runs with it.
+  --record`` on R14; the ``record`` check compares later runs with it.

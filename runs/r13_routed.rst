@@ -159,7 +159,13 @@ of each violation between a routed and a held net in the next round, was
 tried on R13 (e11eco3) and is not committed. Run in the same session
 after the routing, the check found 2 such violations instead of 35, as if
 it still saw the held nets as special, and the second round stopped with
-DRT-0218 on two nets whose guides had been saved and created again. The
-check has to run in a session of its own on the written database, and
-the held nets' guides must be kept in a form that the router accepts;
-neither is done yet.
+DRT-0218 on two nets whose guides had been saved and created again. Run in a
+session of its own on the written database (e11eco5), the check found
+the same 35 as on e11eco2, with 55 nets in them. Routing those 55 with
+the rest held (e11eco6) converged to no violation, but 31 of them got no
+wire, because they had been held in the first round and so had lost
+their guides, and incremental global routing gave them none, even with a
+pin disconnected and connected again. Keeping the held nets' guides in
+the database and finding why the router refused two of the guides
+created again are the next steps; until then the ECO leaves these
+violations.
