@@ -11,9 +11,8 @@ was fixed at RTL freeze and does not grow.
 The functions of the ports and registers are given in *Assemblage-BGU
 interface*, and the arithmetic, resets and clocking in *Assemblage-BGU
 specification*. Every measured figure below names the run it comes from.
-Run R12 is the latest routed database and is not signed off (see
-`What is not signed off`_), so its figures will be replaced by those of a
-later run.
+Run R14, ``make signoff`` from a clean checkout, is the latest routed
+database and is not signed off (see `What is not signed off`_).
 
 Pins
 ----
@@ -89,55 +88,55 @@ with its domain's synchronized reset.
      - east
      - ``clk``
      - 65%, 613 ps
-     - clock to output: ``sliced_tvalid`` 507, ``sliced_tdata`` 362 to
-       418, ``sliced_tuser`` and ``sliced_tlast`` 386; ``sliced_tready``
-       setup -51, hold 146
-     - clock to output: ``sliced_tvalid`` 320, ``sliced_tdata`` 238 to
-       262, ``sliced_tuser`` and ``sliced_tlast`` 251; ``sliced_tready``
-       setup -66, hold 127
+     - clock to output: ``sliced_tvalid`` 518, ``sliced_tdata`` 376 to
+       429, ``sliced_tuser`` and ``sliced_tlast`` 400; ``sliced_tready``
+       setup -59, hold 156
+     - clock to output: ``sliced_tvalid`` 329, ``sliced_tdata`` 250 to
+       273, ``sliced_tuser`` and ``sliced_tlast`` 264; ``sliced_tready``
+       setup -77, hold 137
    * - full-resolution pixels
      - west
      - ``clk``
      - 45%, 424 ps
-     - ``pixel_tdata`` setup -100 at most, hold 166 at most;
-       ``pixel_tvalid`` setup -109; ``pixel_tready`` clock to output 548
-     - ``pixel_tdata`` setup -108 at most, hold 146 at most;
-       ``pixel_tvalid`` setup -105; ``pixel_tready`` clock to output 336
+     - ``pixel_tdata`` setup -116 at most, hold 181 at most;
+       ``pixel_tvalid`` setup -101; ``pixel_tready`` clock to output 559
+     - ``pixel_tdata`` setup -120 at most, hold 158 at most;
+       ``pixel_tvalid`` setup -105; ``pixel_tready`` clock to output 345
    * - low-resolution pairs
      - north
      - ``clk``
      - 40%, 377 ps
-     - ``pair_tdata`` setup 20 at most, hold 234 at most;
-       ``pair_tvalid`` setup -115; ``pair_tready`` clock to output 589
-     - ``pair_tdata`` setup -35 at most, hold 165 at most;
-       ``pair_tvalid`` setup -87; ``pair_tready`` clock to output 377
+     - ``pair_tdata`` setup 25 at most, hold 245 at most;
+       ``pair_tvalid`` setup -160; ``pair_tready`` clock to output 587
+     - ``pair_tdata`` setup -35 at most, hold 174 at most;
+       ``pair_tvalid`` setup -125; ``pair_tready`` clock to output 377
    * - AHB-Lite and ``irq``
      - south
      - ``hclk``
      - 50%, 1.25 ns
-     - setup: ``haddr`` 442, ``hready`` 524, ``hwdata`` 323, ``hresetn``
-       182; clock to output: ``hrdata`` 257, ``hreadyout`` 264, ``irq``
-       231
-     - setup: ``haddr`` 214, ``hready`` 278, ``hwdata`` 145, ``hresetn``
-       84; clock to output: ``hrdata`` 134, ``hreadyout`` 146, ``irq``
-       123
+     - setup: ``haddr`` 470, ``hready`` 536, ``hwdata`` 325, ``hresetn``
+       177; clock to output: ``hrdata`` 249, ``hreadyout`` 262, ``irq``
+       213
+     - setup: ``haddr`` 234, ``hready`` 287, ``hwdata`` 146, ``hresetn``
+       84; clock to output: ``hrdata`` 133, ``hreadyout`` 145, ``irq``
+       115
    * - scan, in ``shift``
      - south
      - both
      - 40% of 10 ns, 4 ns
-     - ``scan_in`` setup -105 (``clk`` chains), 6 (``hclk`` chain);
-       ``scan_out`` clock to output 445 (``clk``), 205 (``hclk``)
-     - ``scan_in`` setup -110 and -4; ``scan_out`` clock to output 281
-       and 114
+     - ``scan_in`` setup -101 (``clk`` chains), 37 (``hclk`` chain);
+       ``scan_out`` clock to output 461 (``clk``), 194 (``hclk``)
+     - ``scan_in`` setup -114 and 8; ``scan_out`` clock to output 295
+       and 108
 
 The figures are the largest of each arc's first table entry (the
-smallest input slew and load) in the views of run R12's routed database,
+smallest input slew and load) in the views of run R14's ECO database,
 written from the flow's own extraction. They count from the clock pin of
 the block, so they include the clock insertion delay, which the views give
-as 377.7 to 404.0 ps (latest) and 236.1 to 256.2 ps (earliest) for ``clk``
-at SS, 288.9 to 308.2 and 167.6 to 176.8 ps at FF, and about 70 and 45 ps
+as 324.6 to 349.0 ps (latest) and 251.0 to 272.9 ps (earliest) for ``clk``
+at SS, 238.5 to 258.3 and 179.5 to 190.3 ps at FF, and about 70 and 45 ps
 for ``hclk``. A negative setup time means that the data may arrive after
-the clock edge at the pin. R12 is not signed off, and paths through an
+the clock edge at the pin. R14 is not signed off, and paths through an
 SRAM are estimates, because the SRAM views are typical only.
 
 Notes on the budgets:
@@ -185,15 +184,14 @@ two clocks. The top needs no phase relation or balance between them.
 
 The budgets count from the mean clock arrival at the block's port
 registers, so the top must balance its registers on each link against the
-clock as it arrives there, which is the ``clk`` pin plus that delay. In R12
-the mean arrival that sign-off counts the budgets from is 282.2 ps at SS,
-226.5 ps at TT and 197.9 ps at FF for ``clk``, and 81.8, 60.5 and 48.9 ps
-for ``hclk``. Every port register must lie
-within 47.2 ps (5% of the period) of the mean, and in R12 all of them do at
-every corner. Over all registers the ``clk`` insertion delay of R12 is
-275.0 ps at least, 304.5 ps on average and 411.7 ps at most at SS, and
-190.2, 212.8 and 310.5 ps at FF. The latest pins lie on one leaf net of a
-tree fault that the scripts have since fixed.
+clock as it arrives there, which is the ``clk`` pin plus that delay. In R14
+the mean arrival that sign-off counts the budgets from is 296.3 ps at SS,
+238.9 ps at TT and 209.2 ps at FF for ``clk``, and 81.1, 59.9 and 48.4 ps
+for ``hclk``. Every port register must lie within 47.2 ps (5% of the
+period) of the mean, and in R14 all of them do at every corner, by 20.5 ps
+at most. Over all registers the ``clk`` insertion delay of R14 is
+290.2 ps at least, 319.1 ps on average and 355.9 ps at most at SS, and
+202.0, 224.5 and 257.6 ps at FF.
 
 In ``shift`` both clocks come from the tester at 10 ns. No chain passes from
 one clock to the other.
@@ -287,13 +285,13 @@ them to the M6 straps.
 ==========================  ==================  ================  ====
 figure                      limit               result            run
 ==========================  ==================  ================  ====
-power on the workload                           62.7 mW           R12
-static drop, VDD            3% per rail         0.85%             R12
-static drop, VSS            3% per rail         0.77%             R12
+power on the workload                           61.9 mW           R14
+static drop, VDD            3% per rail         0.85%             R14
+static drop, VSS            3% per rail         0.78%             R14
 ==========================  ==================  ================  ====
 
 The workload is the bench run ``workload`` on the final netlist, at TT.
-Of the 62.7 mW, 10.2 mW are in the clock tree, 1.4 mW are leakage and
+Of the 61.9 mW, 9.4 mW are in the clock tree, 1.4 mW are leakage and
 38.8 mW are the macro power that the specification states. The drop
 analysis takes 2 mW for each moment macro and 3 mW for each coefficient
 macro. Drops of the levels add, so the drop of the top grid up to the M9
@@ -303,8 +301,8 @@ Threshold voltages
 ------------------
 
 The block uses LVT, RVT and SLVT cells. SLVT is capped at 28% of cells and
-LVT is free. The flip-flops are LVT and the clock tree is SLVT. R12 has
-4,528 SLVT cells of 107,724 (4.20%).
+LVT is free. The flip-flops are LVT and the clock tree is SLVT. R14 has
+3,534 SLVT cells of 106,325 (3.32%).
 
 Test
 ----
@@ -327,7 +325,7 @@ port              dir  width  function
 Chains 0 to 6 share the core flip-flops in seven vertical slabs of equal
 count, from west to east. Chain 7 holds every fabric flip-flop. Each
 flip-flop passes its inverted output to the next one, so a chain inverts
-once per flip-flop. R12 has 16,186 flip-flops in the eight chains (2,288
+once per flip-flop. R14 has 16,186 flip-flops in the eight chains (2,288
 or 2,289 in each of chains 0 to 6, 165 in chain 7), and its shift
 simulation through every chain on the final netlist passed.
 
@@ -353,30 +351,24 @@ are estimates:
 What is not signed off
 ----------------------
 
-The block is not signed off. The sign-off run on R12 ended SIGNOFF FAIL
-with 25 checks passed, three open and one failed, each listed with its
-figure (*R12 Routed database on R11's placement, and the clock on the wrong
-layers*, and *Assemblage-BGU*, section "What is closed and what is open"):
+The block is not signed off. The sign-off run of R14, ``make signoff``
+from a clean checkout, ended SIGNOFF OPEN with 25 checks passed and two
+open, each listed with its figure (*R14 make signoff from a clean
+checkout*, *R13 The fixed tree routed, and the ECO's own routing*, and
+*Assemblage-BGU*, section "What is closed and what is open"):
 
-* Setup misses by 8.7 ps on one splatter endpoint at SS in ``func``, and
-  hold by 3.8 ps at FF on four write-data pins of one coefficient SRAM (an
-  estimate on the SRAM's typical view). Setup and hold are met at the other
-  corners and in ``shift``.
-* Ten of 16,196 clock pins exceed the 60 ps clock-pin slew at TT (worst
-  175.4 ps), on leaf nets of a tree fault that the scripts have since
-  fixed. Every port register lies within 5% of the period of the mean.
-* Eight pins exceed the 320 ps slew limit at SS by up to 5.2 ps.
-* The run's main figures have moved since they were recorded, so the
-  record check fails until they are recorded again.
+* The router's rules: 31 corner-spacing violations on M2 and M3, each
+  between a net that the timing ECO routed again and a wire that it held.
+  The routing had none before the ECO.
+* DRC: 10 corner-to-corner spacing markers on M2 and M3 at the same
+  places.
 
-The clock tree also misses the project's own bars (insertion up to
-411.7 ps against 377.2 ps, spread 136.7 ps at SS against 94.3 ps). The
-timing ECO that repairs the first three items runs on the routed database
-(``make eco``); no sign-off run exists for its database yet. The tree that
-fixes the clock faults meets the bars on global-route estimates (run R13)
-and has not been routed. The block's Liberty read about 47 ps optimistic
-against a timing run on sign-off's parasitics for ``sliced_tvalid`` and
-``pixel_tdata[0]`` at SS, so its port figures are no sign-off figures.
+Setup, hold, slew and every clock item are met at SS, TT and FF in both
+modes, the worst hold by 1.7 ps at FF on a coefficient SRAM's write data
+(an estimate on the SRAM's typical view). The block's Liberty read about
+47 ps optimistic against a timing run on sign-off's parasitics for
+``sliced_tvalid`` and ``pixel_tdata[0]`` at SS in run R12, so its port
+figures are no sign-off figures.
 
 Hand-off views
 --------------

@@ -46,6 +46,9 @@ sign-off extraction for the ECO           8 min
 ECO repair and ECO routing                9 min
 ECO final report, GDS and views           15 min
 start of the sign-off run                 2 h 52 min
+sign-off run, ``-j 8``                    51 min
+own checks and the layout picture         7 min
+whole ``make signoff``                    3 h 50 min
 ========================================  ==========
 
 Detailed routing took 57 minutes here against 38 in R13, because two
@@ -82,3 +85,17 @@ Routing and DRC are open on the ECO's corner-spacing violations against
 held wires (``r13_routed.rst``). Before the ECO, the same routing had none
 (R13). With the router's patches held, the end-of-line keep-outs that R13e
 had are gone, and 31 of its 41 violations remain.
+
+Own checks and hand-off
+-----------------------
+
+``make signoff`` ended with status 0 at 06:53 UTC. Every own check passed
+on the ECO database: ``check-scan-shift`` (8 chains, 16,186 flops),
+``check-xprop``, ``check-reset-release`` (both release orders),
+``check-sram-models`` and ``check-block`` (clk 290.2 / 319.1 / 355.9 ps
+and 65.7 ps spread at SS, 55.6 ps at FF; SLVT 3.32%; no signal net above
+M7). ``make handoff HANDOFF_RUN=R14`` then collected every view, with a
+manifest that names commit d442f33, the sign-off verdict OPEN and each
+file's sha256, and marks the tree not clean (``runs/signoff.csv``, which
+the run rewrote). The three SPEF files are equal, since sign-off extracts
+one set of parasitics and times each corner with it.

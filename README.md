@@ -10,58 +10,56 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Routed block, run R12](doc/images/routed.png)
+![Routed block, run R14](doc/images/routed.png)
 
-The picture is the routed block of run R12, drawn by `flow/image.py` from
-the final DEF: cells and fill in blue, macros in purple, signal wires on M4
-(green), M5 (orange), M6 (grey) and M7 (red), ports in yellow. The
-coefficient macros stand at the west edge, the moment macros in mirrored
-pairs at the north edge, and the slicer's output FIFO is the island near
-the east edge.
+The picture is the routed block of run R14 after the timing ECO, drawn by
+`flow/image.py` from the final DEF: cells and fill in blue, macros in
+purple, signal wires on M4 (green), M5 (orange), M6 (grey) and M7 (red),
+ports in yellow. The coefficient macros stand at the west edge, the moment
+macros in mirrored pairs at the north edge, and the slicer's output FIFO is
+the island near the east edge.
 
 ## Targets and results
 
-The block is not signed off. The latest routed database is run R12
-(commit 8c8af51 from the clock tree on, on R11's synthesis and placement,
-which the same scripts give): detailed routing ended with no violation
-after 2 h 57 min at twelve threads (peak 42.8 GB), and the whole `signoff
-run` on it ended SIGNOFF FAIL. 25 checks pass. Setup, hold and slew miss by
-less than 9 ps and ten clock pins exceed the clock-pin slew limit, all open
-on the pending list, and `record` fails because the main figures have
-moved since they were recorded on R07. Its clock tree was routed with the
-clock nets on M2 and M3 among the signals, because the database does not
-keep the clock layers; run R13 (commit 78a6343) rebuilt the tree with that and
-three other faults fixed, and met setup and hold at global routing with
-the tree within the project's bars there. R13 has not been routed. Figures
-that rest on the SRAMs' typical-only Liberty views (paths through a macro,
-power, IR drop) are estimates. The block is flat, so its flat timing is
-each run's timing.
+The block is not signed off. Run R14 is `make signoff` from a clean
+checkout of commit f3983ad, with commits 31327b3, 5a28e59 and d442f33
+pulled in before the first step that reads what they change
+(`runs/r14_clean_signoff.rst`). It reached the sign-off run in 2 h 52 min
+and ended `SIGNOFF OPEN`: 25 checks pass, and `routing` and `drc` stay
+open on 31 corner-spacing violations that the timing ECO's reroute left
+against held wires (10 DRC markers at the same places); the routing had
+none before the ECO. Setup, hold, slew and every clock item are met at
+SS, TT and FF in both modes. Figures that rest on the SRAMs' typical-only
+Liberty views (paths through a macro, power, IR drop) are estimates. The
+block is flat, so its flat timing is each run's timing.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R12 routed: -8.7 ps on one endpoint in `func` at SS, met at TT and FF and in `shift`. R13 at global routing: +0.04 ps | signoff `slack`, run R12; flow log, run R13 |
-| hold, SS and FF | 8 ps uncertainty | R12 routed: -3.8 ps at FF on four write-data pins of one coefficient SRAM (an estimate), met elsewhere, after 2,591 hold buffers (R07: 9,111). R13 at global routing: +9.6 ps after 2,533 | signoff `slack`, run R12; flow log, run R13 |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R12 routed: 275.0 / 304.5 / 411.7 ps at SS (min, mean, max), spread 136.7 ps at SS and 120.3 ps at FF, the tail on one leaf buffer 24 um from its registers. R13 on global-route parasitics: 324.0 / 349.5 / 376.2 ps, spread 52.2 ps at SS and 46.4 ps at FF | `make check-block`, runs R12 and R13 |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R12: port registers within the bar at every corner; 10 of 16,196 clock pins over 60 ps at TT (worst 175.4 ps, the same leaf net) | signoff `clocks`, run R12 |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R12: eight pins up to 5.2 ps over the 320 ps slew limit at SS; every port buffered, no capacitance miss | signoff `electrical`, run R12 |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on R12's final netlist from four starts | bench run `flat`; signoff `gatesim`, run R12 |
-| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on R12's final netlist | bench run `workload`; signoff `gatesim`, run R12 |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on R12's final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim`, run R12 |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 107,724 routed | signoff `size` and `make check-block`, run R12 |
-| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.5% routed | flow/config.mk; `make check-block`, run R12 |
-| SLVT share | at most 28% of cells | 4.20% (the tree in SLVT) | `make check-block`, run R12 |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7; detailed routing ends with 0 violations | signoff `routing`, `make check-block`, run R12 |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.77% on VSS (estimate) | signoff `ir`, run R12 |
-| power on the workload | none set | 62.7 mW at TT, 10.2 mW of it in the clock tree and 38.8 mW the stated macro power (estimate; activity from the bench run `workload` on the final netlist) | signoff `power`, run R12 |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | no violation outside the classes that stock blocks break too; LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna`, run R12 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R12 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R12; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on R12's final netlist | signoff, run R12 |
-| netlist against RTL | pass | passes on R12's final netlist | signoff `rtl`, run R12 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for R12 (`make views`, one corner a session, without input driving cells); `make handoff` found every file of R12 and refused it, because the sign-off run failed | run R12 |
-| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on R12's final netlist | `make check-scan-shift`, run R12 |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R14: +9.9 ps in `func` at SS, +102.9 ps at TT, +142.9 ps at FF, +3.19 ns in `shift` (before the ECO: -6.6 ps on one endpoint, R13) | signoff `slack`, run R14 |
+| hold, SS and FF | 8 ps uncertainty | R14: +1.7 ps at FF on a coefficient SRAM's write data (an estimate), +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow and 65 in the ECO (R07: 9,111) | signoff `slack`, run R14 |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R14 routed: 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF (R12: 411.7 ps latest, 136.7 ps spread) | `make check-block`, run R14 |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R14: worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS, 19.0 ps at FF | signoff `clocks`, run R14 |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R14: worst slew 306.4 ps against 320 ps at SS; every port buffered, no capacitance miss | signoff `electrical`, run R14 |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on R14's final netlist from four starts | bench run `flat`; signoff `gatesim`, run R14 |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on R14's final netlist | bench run `workload`; signoff `gatesim`, run R14 |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on R14's final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim`, run R14 |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,325 placed | signoff `size` and `placement`, run R14 |
+| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | flow/config.mk; `make check-block`, run R14 |
+| SLVT share | at most 28% of cells | 3.32%, 3,534 of 106,325 (the tree in SLVT) | `make check-block`, run R14 |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | signoff `routing`, `make check-block`, run R14 |
+| router rules | no violation | R14: 31 corner-spacing violations after the ECO (M2 13, M3 18), each between a net that the ECO routed and a held wire; 0 before the ECO (R13) | signoff `routing`, runs R13 and R14 |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir`, run R14 |
+| power on the workload | none set | 61.9 mW at TT, 9.4 mW of it in the clock tree and 38.8 mW the stated macro power (estimate; activity from the bench run `workload` on the final netlist, 100% of pins annotated) | signoff `power`, run R14 |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | R14: 10 corner-to-corner spacing markers (M2.S.6 5, M3.S.6 5) at the ECO's violations, none before the ECO (R13); LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna`, runs R13 and R14 |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R14 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R14; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on R14's final netlist | signoff, run R14 |
+| netlist against RTL | pass | passes on R14's final netlist | signoff `rtl`, run R14 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by R14 (`make views`, one corner a session, without input driving cells) and collected by `make handoff HANDOFF_RUN=R14` with its manifest | run R14 |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on R14's final netlist | `make check-scan-shift`, run R14 |
 | control outputs after reset | never unknown | pass | `make check-xprop` in CI |
-| sign-off | SIGNOFF PASS | R12: SIGNOFF FAIL, 25 checks pass; `slack`, `clocks` and `electrical` open (figures above), `record` failed (power 62.7 against 61.2 mW, wire length 630,714 against 556,420 um, cell area, hold slack and endpoint count moved since R07, and were not recorded again) | `signoff run`, run R12 |
+| build time | the whole `make signoff` within about five hours | R14: 3 h 50 min in all, 2 h 52 min of it to the start of the sign-off run, on a shared machine; detailed routing 37 min 49 s at twelve threads alone (R13), peak 20.0 GB (R12: 2 h 57 min, 42.8 GB) | runs R13 and R14 |
+| sign-off | SIGNOFF PASS | R14: SIGNOFF OPEN, 25 checks pass, `routing` and `drc` open on the ECO's corner-spacing violations; figures recorded in `runs/signoff.csv` | `make signoff`, run R14 |
 
 ## RTL freeze
 
@@ -89,18 +87,29 @@ Closed:
   clones, our own clock trunk with balanced leaves and chains stitched
   again by leaf, the repair after the tree and after global routing, the
   timing ECO stage and the views (`flow/`);
-* a routed database with no router violation and the whole sign-off run on
-  it (run R12, `runs/r12_routed.rst`): placement, macros, grid, routing,
-  LVS, parasitics, corners, crossings, equivalence, structure, the
-  gate-level bench with both measurements, power, IR and the constraint
-  checks pass, and setup, hold and slew miss by less than 9 ps;
+* timing on the routed block: R14 meets setup, hold and slew at SS, TT
+  and FF in both modes on sign-off's extraction, and passes placement,
+  macros, grid, LVS, parasitics, corners, crossings, equivalence,
+  structure, the check against the RTL, the gate-level bench with both
+  measurements, power, IR and the constraint checks
+  (`runs/r14_clean_signoff.rst`);
+* `make signoff` in one piece from a clean checkout (R14), which rebuilt
+  R11's placement and R13's routing bit for bit and reached the sign-off
+  run in 2 h 52 min on a shared machine;
 * the clock tree at its causes: our own trunk (R08, spread from 292.8 to
   95.7 ps against the stock builder), and in R12 the clock nets that were
   routed on M2 and M3, the dummy loads that held leaf buffers away from
-  their registers and the non-default rule that global routing counted as
-  200 tracks. With those fixed, R13's tree meets both of the project's bars
-  at SS on global-route parasitics (376.2 ps latest, 52.2 ps spread), and
-  setup and hold are met there;
+  their registers and the builder's non-default rule. Routed, R14's tree
+  meets both of the project's bars (355.9 ps latest, 65.7 ps spread at SS)
+  and every clock item of sign-off;
+* detailed routing time: without the non-default rule it fell from
+  2 h 57 min to 37 min 49 s at twelve threads, and its peak memory from
+  42.8 to 20.0 GB, with about the same violations in each iteration
+  (`runs/r13_routed.rst`);
+* the timing ECO as a stage (`make eco`): repair on sign-off's parasitics,
+  which it reads exactly, then detailed routing of the changed nets alone
+  with every other wire held; on R13 it routed 292 nets in 8 minutes at
+  four threads and left every held wire as it was;
 * the `rtl` mismatch diagnosed and fixed in synthesis
   (`runs/r09_rtl_register_names.rst`);
 * CI through global placement in about 20 minutes (`runs/r10_ci_time.rst`);
@@ -112,31 +121,12 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or below):
 
-* R12 misses setup by 8.7 ps on one endpoint, hold by 3.8 ps at FF on four
-  SRAM write-data pins and the slew limit by up to 5.2 ps on eight pins.
-  These are the ECO stage's work (`make eco`). On R12 it read sign-off's
-  slacks exactly and repaired them with one threshold swap, one slew
-  buffer and 64 hold buffers, but its detailed routing then worked over the
-  whole block (20% of iteration 0 after 11 minutes, as slow as the base
-  routing) instead of the 134 changed nets, and it was stopped; a second
-  round with the untouched nets' guides cleared was no faster. The ECO
-  stage needs a reroute limited to the changed nets, and no ECO database
-  or sign-off run on one exists (`runs/r12_routed.rst`);
-* R12's tree misses the project's bars on its routed parasitics
-  (411.7 ps latest, 136.7 ps spread at SS) and ten clock pins exceed 60 ps
-  at TT. The cause is found and fixed in R13, which has not been routed;
-* `make signoff` has not yet run from a clean checkout in one piece. R12
-  started from R11's placement, which the same scripts give, and detailed
-  routing alone took 2 h 57 min at twelve threads with a peak of 42.8 GB,
-  so the whole build takes well over the five hours aimed at. The
-  router's violations after the first iterations lie evenly over the core,
-  mostly M2 end-of-line keep-outs; their cause is not found;
-* insertion delay and skew of R13 are judged on global-route estimates
-  only; on placement parasitics its latest pin reads 381.2 ps;
-* sign-off's `record` check fails on R12, because the main figures (power,
-  wire length, cell area, hold slack, endpoints) have moved since R07 and
-  `runs/signoff.csv` has not been recorded again; it is to be recorded from
-  the run that signs off;
+* the ECO's reroute leaves router-rule violations against held wires: 31
+  corner-spacing violations on M2 and M3 in R14, and 10 DRC markers at the
+  same places. The router does not check corner spacing against the
+  special wiring that holds the unchanged nets. A second round that routes
+  both nets of each such violation was tried on R13 and is not committed:
+  nets held in the first round lose their guides (`runs/r13_routed.rst`);
 * the block's Liberty reads about 47 ps optimistic against a timing run on
   sign-off's parasitics, both for the clock to output of `sliced_tvalid`
   and for the setup of `pixel_tdata[0]` at SS; the cause is not separated
@@ -213,17 +203,18 @@ block check's failure test and `signoff run --early`. CI took 19.7 minutes
 in run R10, measured while two other flows shared the machine. `.ci/run`
 on a clean clone of commit a58bfe3, with the reset release and SRAM model
 checks added and the package installation included, passed in 23.9
-minutes on an otherwise idle machine, and on a clean clone of commit
-664af00 in 24.9 minutes, with an ECO round running beside it for part of
-the time.
+minutes on an otherwise idle machine, on a clean clone of commit 664af00
+in 24.9 minutes, with an ECO round running beside it for part of the
+time, and on a clean clone of commit 82a9448 in 20.8 minutes, beside
+R14's sign-off run.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
-the results repeat; detailed routing alone took 2 h 57 min in run R12), a
-whole `signoff run` on that database, whose parasitics the timing ECO on
-the routed database then reads (`make eco`), the views of the ECO database
+the results repeat), sign-off's extraction of that database, which the
+timing ECO on the routed database reads (`make eco`: repair, then
+detailed routing of the changed nets alone), the views of the ECO database
 (LEF, and Liberty for each corner written in a session of its own), `signoff
-run` on every check of the ECO database, and the own checks
+run --record` on every check of the ECO database, and the own checks
 (`check-scan-shift`, `check-xprop`, `check-reset-release`,
 `check-sram-models`, `check-block`). `make handoff HANDOFF_RUN=...` then
 collects the hand-off views with a manifest, and refuses a sign-off run
