@@ -160,8 +160,9 @@ tried on R13 (e11eco3) and is not committed. Run in the same session
 after the routing, the check found 2 such violations instead of 35, as if
 it still saw the held nets as special, and the second round stopped with
 DRT-0218 on two nets whose guides had been saved and created again. Run in a
-session of its own on the written database (e11eco5), the check found
-the same 35 as on e11eco2, with 55 nets in them. Routing those 55 with
+session of its own on the written database (e11eco5, with the patches
+looked up under the database's own names of bus bits, commit 82a9448),
+the check found the same 35 as on e11eco2, with 55 nets in them. Routing those 55 with
 the rest held (e11eco6) converged to no violation, but 31 of them got no
 wire, because they had been held in the first round and so had lost
 their guides, and incremental global routing gave them none, even with a
