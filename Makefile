@@ -171,10 +171,11 @@ signoff-run:
 	signoff run signoff/bgu.toml -j 8 $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # ECO
-# Setup and hold repair on the routed database with parasitics extracted by
-# the sign-off tool from the base database, then detailed routing of the
-# changed nets alone, written as the flow variant eco and finished by the
-# stock report and GDS steps. The sign-off run then reads
+# Setup, slew and hold repair on the routed database with parasitics
+# extracted by the sign-off tool from the base database, first by threshold
+# swaps, which change no wire, then by buffers and sizing for what the swaps
+# leave, with detailed routing of the changed nets alone; written as the
+# flow variant eco and finished by the stock report and GDS steps. The sign-off run then reads
 # it with -D variant=eco. With those parasitics the flow reads the same hold
 # slack as sign-off (-47.97 ps at FF in R07), so the margin is small.
 # Only the extraction of the sign-off run is made for the base database,

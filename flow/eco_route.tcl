@@ -134,109 +134,115 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-set held {}
-set held_shapes 0
-set held_entries 0
-set missing {}
-set blocking 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {[dict exists $changed [$net getName]]} {
-    if {$wire ne "NULL"} {
+# Threshold swaps change no net, so an ECO of swaps alone routes nothing and
+# keeps the base routing as it is.
+if {[dict size $changed] == 0} {
+  utl::info FLW 167 "ECO: no net changed, routing kept as it is"
+} else {
+  set held {}
+  set held_shapes 0
+  set held_entries 0
+  set missing {}
+  set blocking 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {[dict exists $changed [$net getName]]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      continue
+    }
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend missing [$net getName]
+      }
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    if {[dict exists $patches [$net getName]]} {
+      lappend shapes {*}[dict get $patches [$net getName]]
+    }
+    set over 0
+    foreach shape $shapes {
+      lassign [lrange $shape end-4 end] layer x1 y1 x2 y2
+      if {$layer in $blocking_layers && [over_changed_cell $bins $bin $x1 $y1 $x2 $y2]} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
       odb::dbWire_destroy $wire
+      dict set changed [$net getName] 1
+      incr blocking
+      continue
     }
-    continue
-  }
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend missing [$net getName]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
+      } else {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+      }
     }
-    continue
-  }
-  set shapes [wire_shapes $wire]
-  if {[dict exists $patches [$net getName]]} {
-    lappend shapes {*}[dict get $patches [$net getName]]
-  }
-  set over 0
-  foreach shape $shapes {
-    lassign [lrange $shape end-4 end] layer x1 y1 x2 y2
-    if {$layer in $blocking_layers && [over_changed_cell $bins $bin $x1 $y1 $x2 $y2]} {
-      set over 1
-      break
+    incr held_shapes [llength $shapes]
+    incr held_entries [$wire count]
+    $net clearGuides
+    set terms [$net getITerms]
+    foreach term $terms {
+      $term disconnect
     }
+    $net setSpecial
+    $wire detach
+    lappend held [list $net $terms $wire]
   }
-  if {$over} {
-    odb::dbWire_destroy $wire
-    dict set changed [$net getName] 1
-    incr blocking
-    continue
+  utl::info FLW 160 "ECO: [llength $held] nets held with $held_shapes shapes, [dict size $changed] nets to route, $blocking of them over changed cells"
+  if {[llength $missing] > 0} {
+    utl::error FLW 161 "ECO: [llength $missing] unchanged nets have no wire, for example [lindex $missing 0]"
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
-    } else {
-      odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
-    }
-  }
-  incr held_shapes [llength $shapes]
-  incr held_entries [$wire count]
-  $net clearGuides
-  set terms [$net getITerms]
-  foreach term $terms {
-    $term disconnect
-  }
-  $net setSpecial
-  $wire detach
-  lappend held [list $net $terms $wire]
-}
-utl::info FLW 160 "ECO: [llength $held] nets held with $held_shapes shapes, [dict size $changed] nets to route, $blocking of them over changed cells"
-if {[llength $missing] > 0} {
-  utl::error FLW 161 "ECO: [llength $missing] unchanged nets have no wire, for example [lindex $missing 0]"
-}
 
-# ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  # ROUTE
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# RESTORE
-set restored_entries 0
-set stray 0
-foreach entry $held {
-  lassign $entry net terms wire
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
+  # RESTORE
+  set restored_entries 0
+  set stray 0
+  foreach entry $held {
+    lassign $entry net terms wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach term $terms {
+      $term connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stray
+    }
+    $wire attach $net
+    incr restored_entries [$wire count]
   }
-  $net clearSpecial
-  foreach term $terms {
-    $term connect $net
+  if {$stray > 0} {
+    utl::warn FLW 162 "ECO: the router wrote wires for $stray held nets, which were replaced by the held ones"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr stray
+  if {$restored_entries != $held_entries} {
+    utl::error FLW 163 "ECO: held wires changed from $held_entries to $restored_entries wire entries"
   }
-  $wire attach $net
-  incr restored_entries [$wire count]
-}
-if {$stray > 0} {
-  utl::warn FLW 162 "ECO: the router wrote wires for $stray held nets, which were replaced by the held ones"
-}
-if {$restored_entries != $held_entries} {
-  utl::error FLW 163 "ECO: held wires changed from $held_entries to $restored_entries wire entries"
-}
-set unrouted 0
-dict for {name flag} $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
-    incr unrouted
+  set unrouted 0
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
+  if {$unrouted > 0} {
+    utl::error FLW 164 "ECO: $unrouted changed nets have no wire after routing"
+  }
+  utl::info FLW 165 "ECO: held wires unchanged ($held_entries wire entries), every changed net routed"
 }
-if {$unrouted > 0} {
-  utl::error FLW 164 "ECO: $unrouted changed nets have no wire after routing"
-}
-utl::info FLW 165 "ECO: held wires unchanged ($held_entries wire entries), every changed net routed"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,8 +1,9 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Run as its own flow variant (make eco). It reads a copy of the routed and
 # filled database of the base variant with the sign-off run's parasitics,
-# repairs setup and hold, legalizes the new cells and routes the changed
-# nets globally. It writes 6_0_eco with the lists of changed nets and
+# repairs setup, slew and hold (threshold swaps first, then buffers and
+# sizing for what they leave), legalizes the new cells and routes the
+# changed nets globally. It writes 6_0_eco with the lists of changed nets and
 # cells, which flow/eco_route.tcl reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables final
@@ -26,6 +27,152 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 
+# THRESHOLD SWAPS
+# The kit's three threshold flavours of a cell share one outline and one set
+# of pin shapes; their layouts differ only in the implant layers. A swap
+# therefore moves no wire and needs no routing, while every buffer or
+# resized cell needs the router, which leaves corner-spacing violations
+# against held wires (run R14). Setup, slew and hold are repaired by swaps
+# first, each swap kept only where no other check at the cell gets worse
+# than its margin; buffers and sizing then repair what the swaps leave.
+# Slacks are in the libraries' unit, ps.
+set setup_margin 2
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set swaps 0
+
+proc vt_swap_target {inst direction} {
+  set ref [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> stem vt]} {
+    return ""
+  }
+  set order [expr {$direction eq "slower" ? {SL L R} : {R L SL}}]
+  set next [lindex $order [expr {[lsearch $order $vt] + 1}]]
+  if {$next eq "" || [llength [get_lib_cells -quiet */$stem$next]] == 0} {
+    return ""
+  }
+  return $stem$next
+}
+
+# The worst setup and hold slack at each pin of the cell.
+proc cell_slacks {inst} {
+  set slacks {}
+  foreach pin [get_pins -of_objects $inst] {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
+  }
+  return $slacks
+}
+
+# A swap stands if no pin's slack falls below the margin where it was above
+# it, or below its old value where it was not, and no new slew miss appears.
+proc try_swap {inst target} {
+  global setup_margin hold_margin swaps
+  set ref [get_property $inst ref_name]
+  set before [cell_slacks $inst]
+  set slews [sta::max_slew_violation_count]
+  replace_cell $inst $target
+  foreach {max min} $before {new_max new_min} [cell_slacks $inst] {
+    if {($new_max ne "INF" && $new_max < min($max eq "INF" ? 1e6 : $max, $setup_margin)) ||
+        ($new_min ne "INF" && $new_min < min($min eq "INF" ? 1e6 : $min, $hold_margin))} {
+      replace_cell $inst $ref
+      return 0
+    }
+  }
+  if {[sta::max_slew_violation_count] > $slews} {
+    replace_cell $inst $ref
+    return 0
+  }
+  incr swaps
+  puts "swap [get_full_name $inst] $ref -> $target"
+  return 1
+}
+
+# Clock-network cells are left alone: a swap there moves the tree.
+proc data_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set net [[sta::sta_to_db_inst $inst] findITerm [get_property $pin lib_pin_name]]
+    set net [$net getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# The paths are read before any swap, since a swap invalidates them.
+proc swap_paths {path_delay direction margin} {
+  set slack_property [expr {$path_delay eq "max" ? "slack_max" : "slack_min"}]
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay $path_delay -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max [expr {$margin - 1e-3}]]
+    set worklist {}
+    foreach path $paths {
+      set names {}
+      foreach inst [data_cells $path] {
+        lappend names [get_full_name $inst]
+      }
+      lappend worklist [get_full_name [get_property $path endpoint]] $names
+    }
+    set done 0
+    foreach {end names} $worklist {
+      foreach name $names {
+        set inst [get_cells $name]
+        set target [vt_swap_target $inst $direction]
+        if {$target ne "" && [try_swap $inst $target]} {
+          incr done
+          if {[get_property [get_pins $end] $slack_property] >= $margin} {
+            break
+          }
+        }
+      }
+    }
+    utl::info FLW 152 "ECO: $path_delay swap round $round, [llength $paths] endpoints under the margin, $done swaps"
+    if {$done == 0} {
+      break
+    }
+  }
+}
+
+# A slew miss is repaired by swapping the net's driver to a faster
+# threshold, which drives harder. The misses are read from the check's
+# report, whose violating lines begin with the pin's name.
+proc swap_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set done 0
+  foreach line [split $text \n] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pins [get_pins -quiet [lindex $line 0]]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"]
+    foreach driver $drivers {
+      set inst [get_cells -of_objects $driver]
+      while {[set target [vt_swap_target $inst faster]] ne "" && [try_swap $inst $target]} {
+        incr done
+      }
+    }
+  }
+  utl::info FLW 154 "ECO: $done swaps for slew, [sta::max_slew_violation_count] slew misses left"
+}
+
+swap_paths max faster $setup_margin
+swap_slew_drivers
+swap_paths min slower $hold_margin
+utl::info FLW 153 "ECO: $swaps threshold swaps"
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
@@ -37,8 +184,14 @@ repair_design -verbose
 set_case_analysis 0 $scan_controls
 
 repair_timing -setup -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
-  puts "hold repair stopped: $message"
+# Buffers are put in only where hold still misses after the swaps. An
+# endpoint that the swaps left above zero is timed on the sign-off run's own
+# parasitics, which no swap changes, while a buffer brings a reroute and
+# new parasitics; that is what the margin is for.
+if {[sta::worst_slack -min] < 0} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
 
 # Hold repair leaves an endpoint where it finds no buffer position (RSZ-0064).
@@ -90,6 +243,15 @@ foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
+  }
+  # A threshold swap keeps the cell's place and pin shapes.
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 0] {} was_stem
+    regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] {} now_stem
+    if {$was_stem eq $now_stem && [lrange $was 1 end] eq [lrange $now 1 end]} {
+      continue
+    }
   }
   lappend changed_insts $name
   foreach iterm [$inst getITerms] {
