@@ -35,6 +35,7 @@ R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF  2,591    
 R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533         0         0    100,851  34,543
 R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
 R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         31   100,851  34,548
+R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF 2,533         0         n/r  100,851  n/r
 ====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -60,6 +61,9 @@ threads and routed at twelve, given like R12. R13e is R13 after the timing
 ECO (repair with sign-off's parasitics, then routing of the changed nets
 alone); its DRC column is sign-off's count of router-rule violations.
 R14 is ``make signoff`` from a clean checkout, given like R13e.
+R15 is the committed flow rebuilt in a fresh clone with the ECO of
+threshold swaps; its figures are the ECO's own reading of sign-off's
+extraction in func mode, with no sign-off run on it and no buffer added.
 
 Records:
 
@@ -95,5 +99,7 @@ Records:
   it, and the ECO's own routing of the changed nets alone.
 * ``r14_clean_signoff.rst``: ``make signoff`` from a clean checkout, its
   time by step and its sign-off run.
+* ``r15_threshold_swap_eco.rst``: the timing ECO by threshold swaps alone
+  on a clean rebuild, with no net routed again; the ECO's own reading.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
   --record`` on R14; the ``record`` check compares later runs with it.

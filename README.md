@@ -124,9 +124,13 @@ Open (each in `signoff/pending` with its figure, or below):
 * the ECO's reroute leaves router-rule violations against held wires: 31
   corner-spacing violations on M2 and M3 in R14, and 10 DRC markers at the
   same places. The router does not check corner spacing against the
-  special wiring that holds the unchanged nets. A second round that routes
-  both nets of each such violation was tried on R13 and is not committed:
-  nets held in the first round lose their guides (`runs/r13_routed.rst`);
+  special wiring that holds the unchanged nets. Since commit a664fea the
+  ECO repairs by threshold swaps first, which change no wire: on R15's
+  rebuilt base, 66 swaps took setup from -6.57 to +4.09 ps and hold from
+  -3.77 to +0.24 ps at the ECO's reading of sign-off's parasitics (func
+  mode), with no net routed again (`runs/r15_threshold_swap_eco.rst`).
+  No sign-off run and no `make signoff` in one piece has been made with
+  it yet, so both rows stay in `signoff/pending` with R14's figures;
 * the block's Liberty reads about 47 ps optimistic against a timing run on
   sign-off's parasitics, both for the clock to output of `sliced_tvalid`
   and for the setup of `pixel_tdata[0]` at SS; the cause is not separated
