@@ -35,7 +35,7 @@ R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF  2,591    
 R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533         0         0    100,851  34,543
 R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
 R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         31   100,851  34,548
-R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF 2,533         0         n/r  100,851  n/r
+R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF 2,533         0         n/r  n/r      n/r
 ====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
