@@ -7,13 +7,23 @@
 # cells, which flow/eco_route.tcl reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables final
-load_design 6_0_base.odb 6_0_base.sdc
+
+# The port delays count from the register nearest the mean clock arrival,
+# and sign-off picks that register on its own extraction. The database is
+# therefore loaded without constraints, and the project's are read once the
+# parasitics are in. With the flow's final constraints (a reference register
+# picked before routing), the ECO read +0.24 ps on an input hold path that
+# sign-off read at -0.76 ps (run R16).
+set no_constraints [open $::env(RESULTS_DIR)/6_0_eco_none.sdc w]
+close $no_constraints
+load_design 6_0_base.odb 6_0_eco_none.sdc
 set_thread_count $::env(NUM_CORES)
-set_propagated_clock [all_clocks]
 
 # The sign-off run names its corners SS and FF.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(BGU_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
@@ -87,6 +97,16 @@ proc try_swap {inst target} {
 }
 
 # Clock-network cells are left alone: a swap there moves the tree.
+proc drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc data_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -95,12 +115,9 @@ proc data_cells {path} {
       continue
     }
     set inst [get_cells -of_objects $pin]
-    set net [[sta::sta_to_db_inst $inst] findITerm [get_property $pin lib_pin_name]]
-    set net [$net getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
+    if {![drives_clock $inst]} {
+      lappend cells $inst
     }
-    lappend cells $inst
   }
   return $cells
 }
@@ -117,7 +134,16 @@ proc swap_paths {path_delay direction margin} {
       foreach inst [data_cells $path] {
         lappend names [get_full_name $inst]
       }
-      lappend worklist [get_full_name [get_property $path endpoint]] $names
+      # The capturing flip-flop's hold time also differs between flavours.
+      # It is tried last, for input paths whose cells are all R already.
+      set end [get_property $path endpoint]
+      if {$path_delay eq "min" && ![$end is_top_level_port]} {
+        set capture [get_cells -of_objects $end]
+        if {![drives_clock $capture]} {
+          lappend names [get_full_name $capture]
+        }
+      }
+      lappend worklist [get_full_name $end] $names
     }
     set done 0
     foreach {end names} $worklist {
