@@ -36,6 +36,7 @@ R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533    
 R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
 R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         31   100,851  34,548
 R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF 2,533         0         n/r  n/r      n/r
+R16   dada5a6  ECO routed  default        +4.09     0.0       -0.76 FF 2,533         0         0    100,851  34,543
 ====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -64,6 +65,9 @@ R14 is ``make signoff`` from a clean checkout, given like R13e.
 R15 is the committed flow rebuilt in a fresh clone with the ECO of
 threshold swaps; its figures are the ECO's own reading of sign-off's
 extraction in func mode, with no sign-off run on it and no buffer added.
+R16 is ``make signoff`` from a clean checkout with that ECO, given like
+R14; its hold figure is the one failing path, and its hold buffers are the
+flow's alone (the ECO added none).
 
 Records:
 
@@ -101,5 +105,8 @@ Records:
   time by step and its sign-off run.
 * ``r15_threshold_swap_eco.rst``: the timing ECO by threshold swaps alone
   on a clean rebuild, with no net routed again; the ECO's own reading.
+* ``r16_clean_signoff.rst``: ``make signoff`` with the swap ECO, clean
+  routing and DRC, the one input hold path that failed and why the ECO
+  read it differently, and the block's Liberty compared with timing.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
   --record`` on R14; the ``record`` check compares later runs with it.
