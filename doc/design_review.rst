@@ -42,7 +42,7 @@ the covering test or run does not exist or has not passed yet.
        ``b + 1`` only from the held ``b + 1``; otherwise the macro is read.
      - Testbench run ``random`` on case ``random_a`` (guide one bin up and
        down inside a cell), bit-exact; run ``flat`` for same-bin forwarding.
-     - Bench and gate-level bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench and gate-level bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - 3
      - Only the solver cleared a cell, so band 0 of the first frame after reset
        added onto the macros' power-up contents.
@@ -54,7 +54,7 @@ the covering test or run does not exist or has not passed yet.
        frame.
      - Passed: bench reset runs and the gate-level bench from three random
        starts and from all ones on the synthesized and final netlists, in
-       the sign-off runs of R07 and R12 (RTL of c89cf1c); four-state check on the same RTL
+       the sign-off runs of R07, R12 and R17 (RTL of c89cf1c); four-state check on the same RTL
    * - 4
      - At 240 x 60 on a 16 x 9 grid a band has about 1,600 pairs; reading 22
        moments one per slot and 72 multiplies a cell dropped the flat frame
@@ -64,7 +64,7 @@ the covering test or run does not exist or has not passed yet.
        measurement uses 60 x 60 cells, and the smallest band at which the
        solver keeps up is stated in the specification.
      - ``FIGURE flat_pair_clocks`` (goal at most 5.0); run ``shortband``.
-     - Passed in the sign-off runs of R07 and R12 (RTL of c89cf1c): 5.00 clocks a
+     - Passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c): 5.00 clocks a
        pair, and the short-band run stalled 15,210 cycles
    * - 5
      - ``rst_n`` falls 300 ps after an edge with ``pair_tvalid`` and
@@ -78,7 +78,7 @@ the covering test or run does not exist or has not passed yet.
      - Testbench reset runs with an assertion that no handshake completes
        while the domain is in reset, and an access in the first cycle after
        each reset.
-     - Bench reset runs passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench reset runs passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - 6
      - With synchronous resets, a clock gate whose enable resets to 0 passes no
        edge, so flip-flops behind it never take their reset.
@@ -99,7 +99,7 @@ the covering test or run does not exist or has not passed yet.
        write itself and configuration writes refused from then on.
      - Testbench reset and register runs; the crossings check of the sign-off
        run.
-     - Bench and crossings check passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench and crossings check passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - 8
      - OpenROAD's scan insertion cannot use the kit's scan flip-flops, which
        have only an inverted output and no test description.
@@ -121,7 +121,7 @@ the covering test or run does not exist or has not passed yet.
        ``check-sram-models``, which writes a word and then its inverse to the
        same address of each model and reads back the second.
      - Bench and gate-level bench passed with the project's models in
-       the sign-off runs of R07 and R12 (RTL of c89cf1c). ``check-sram-models``
+       the sign-off runs of R07, R12 and R17 (RTL of c89cf1c). ``check-sram-models``
        passed on both models, and ``check-sram-models-fail`` showed it failing
        on copies with the kit's OR write. CI and ``make signoff`` run it
    * - 10
@@ -142,7 +142,7 @@ the covering test or run does not exist or has not passed yet.
      - ``t`` saturates at ``64 * (GUIDE_BINS - 1) - 1`` in the splatter, the
        slicer and the model.
      - Cases ``random_a`` and ``white`` (R = G = B = 1023 in both passes).
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - 12
      - About 9,000 scan flip-flops alone take about 3,300 um2, so the cell
        area estimate of 6,000 um2 was low.
@@ -158,7 +158,7 @@ the covering test or run does not exist or has not passed yet.
        moves only the read pointer, the count and the output register.
      - Placed and signed-off timing of ``sliced_tready``; run with random
        ready patterns.
-     - Random ready runs passed in the sign-off runs of R07 and R12 (RTL of c89cf1c);
+     - Random ready runs passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c);
        setup met on every path in both modes at SS, TT and FF (worst
        +5.6 ps) on the routed database. The slack of ``sliced_tready`` alone
        was not recorded; it was +21.8 ps after global placement (R03C)
@@ -169,7 +169,7 @@ the covering test or run does not exist or has not passed yet.
      - Moments are unsigned and a cell holds at most 4,096 pairs (``CW`` and
        ``CH`` at most 64).
      - Case ``white`` (4,096 pairs at weight 64, largest ``1023 * R'`` sum).
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R1
      - After an 8-cycle stall of ``sliced_tready`` eight pixels stay queued
        while input and output both move one pixel a clock, so every later
@@ -179,7 +179,7 @@ the covering test or run does not exist or has not passed yet.
        is granted only while that count stays at 20 or less.
      - Backpressure run asserting at most 20 pixels held and the latency bound
        after a stall.
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c), at most 20
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c), at most 20
        pixels held
    * - R2
      - A dark flat cell (input 5, output 10, 3,600 pairs at weight 62) rounds
@@ -189,7 +189,7 @@ the covering test or run does not exist or has not passed yet.
        rounding error of ``2 N`` in spectral norm.
      - Model test of the dark flat cell with and without the bound; case
        ``random_b`` bit-exact.
-     - Model test passed (commit 0b5596c); bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Model test passed (commit 0b5596c); bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R3
      - A core reset of four edges during a frame ends before the fabric side
        drops the request, so the core sees a rise and starts a frame that
@@ -198,7 +198,7 @@ the covering test or run does not exist or has not passed yet.
      - The core's request synchronizer and edge flip-flop reset to 1, so a
        frame starts only on a request seen low after the reset.
      - Reset run with a four-edge core reset while the request is high.
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R4
      - A fabric reset during a frame clears busy, so a second start collides
        with the running frame.
@@ -206,7 +206,7 @@ the covering test or run does not exist or has not passed yet.
      - The core's active level is synchronized into ``hclk`` by flip-flops that
        reset to 1; busy stays high and writes are refused until it falls.
      - Fabric reset run: ``BUSY`` and refused writes during the old frame.
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R5
      - The first AHB transfer in the cycle after ``hresetn`` rises is
        acknowledged while the internal synchronized reset still holds the
@@ -216,7 +216,7 @@ the covering test or run does not exist or has not passed yet.
        ``hreadyout`` stays low in the data phase until the internal reset has
        ended.
      - Fabric reset run with a write in the first cycle after the reset.
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R6
      - After a core reset in mid-pass the source keeps sending its old frame,
        and a counter-based sequencer takes the remainder as the top of the new
@@ -226,7 +226,7 @@ the covering test or run does not exist or has not passed yet.
        ``tuser`` set.
      - Core reset runs in both passes with the source continuing its frame,
        then a bit-exact frame.
-     - Bench passed in the sign-off runs of R07 and R12 (RTL of c89cf1c)
+     - Bench passed in the sign-off runs of R07, R12 and R17 (RTL of c89cf1c)
    * - R7
      - With the unit gates behind the pass gates and synthesized gates behind
        both, a solver register sits behind three gates and three trees
@@ -298,9 +298,10 @@ the covering test or run does not exist or has not passed yet.
        clone of one gate gets the same depth.
      - Hold at FF in the sign-off run; ``report_clock_skew -hold`` at the
        clock-tree stage.
-     - Open. Merging the small groups (run R11) made the merged clones
-       wider than 40 um and moved the latest pins out by 29 ps, so it was
-       taken out again; hold repair covers the paths that it finds.
+     - Covered by hold repair. Merging the small groups (run R11) made the
+       merged clones wider than 40 um and moved the latest pins out by
+       29 ps, so it was taken out again. R17's sign-off run meets hold at
+       SS and FF in both modes (+1.79 ps worst, at FF on an input path).
    * - R12
      - The coefficient SRAMs are clocked from the ungated ``clk``, so they
        get no gate clone and are the earliest pins (190.8 ps at FF); the plan

@@ -11,8 +11,9 @@ was fixed at RTL freeze and does not grow.
 The functions of the ports and registers are given in *Assemblage-BGU
 interface*, and the arithmetic, resets and clocking in *Assemblage-BGU
 specification*. Every measured figure below names the run it comes from.
-Run R14, ``make signoff`` from a clean checkout, is the latest routed
-database and is not signed off (see `What is not signed off`_).
+Run R17, ``make signoff`` from a clean checkout of release 1.0 (commit
+6137e88), gave ``SIGNOFF PASS``, and the hand-off views come from it (see
+`Sign-off`_).
 
 Pins
 ----
@@ -91,7 +92,7 @@ with its domain's synchronized reset.
      - clock to output: ``sliced_tvalid`` 518, ``sliced_tdata`` 376 to
        429, ``sliced_tuser`` and ``sliced_tlast`` 400; ``sliced_tready``
        setup -59, hold 156
-     - clock to output: ``sliced_tvalid`` 329, ``sliced_tdata`` 250 to
+     - clock to output: ``sliced_tvalid`` 329, ``sliced_tdata`` 251 to
        273, ``sliced_tuser`` and ``sliced_tlast`` 264; ``sliced_tready``
        setup -77, hold 137
    * - full-resolution pixels
@@ -109,7 +110,7 @@ with its domain's synchronized reset.
      - ``pair_tdata`` setup 25 at most, hold 245 at most;
        ``pair_tvalid`` setup -160; ``pair_tready`` clock to output 587
      - ``pair_tdata`` setup -35 at most, hold 174 at most;
-       ``pair_tvalid`` setup -125; ``pair_tready`` clock to output 377
+       ``pair_tvalid`` setup -124; ``pair_tready`` clock to output 377
    * - AHB-Lite and ``irq``
      - south
      - ``hclk``
@@ -130,14 +131,14 @@ with its domain's synchronized reset.
        and 108
 
 The figures are the largest of each arc's first table entry (the
-smallest input slew and load) in the views of run R14's ECO database,
-written from the flow's own extraction. They count from the clock pin of
+smallest input slew and load) in the views of run R17's ECO database,
+as ``make handoff`` collected them. They count from the clock pin of
 the block, so they include the clock insertion delay, which the views give
 as 324.6 to 349.0 ps (latest) and 251.0 to 272.9 ps (earliest) for ``clk``
 at SS, 238.5 to 258.3 and 179.5 to 190.3 ps at FF, and about 70 and 45 ps
 for ``hclk``. A negative setup time means that the data may arrive after
-the clock edge at the pin. R14 is not signed off, and paths through an
-SRAM are estimates, because the SRAM views are typical only.
+the clock edge at the pin. Paths through an SRAM are estimates, because the
+SRAM views are typical only.
 
 Notes on the budgets:
 
@@ -154,12 +155,22 @@ Notes on the budgets:
 
 The Liberty views are written from the routed database with the
 functional constraints without input driving cells and with propagated
-clocks, each corner in a session of its own, on the flow's own extraction
-rather than on the sign-off SPEF.
-Their clock-to-output arcs therefore include the block's clock insertion
-delay, and they describe the functional mode only. The top must time
-``shift`` from the netlist, the SPEF and the shift constraints of the
-hand-off.
+clocks, each corner in a session of its own. The flow's extraction that
+they read is the one that sign-off makes (in R16 the two SPEF files differ
+only in their date line). Their clock-to-output arcs include the block's
+clock insertion delay, and they describe the functional mode only. The top
+must time ``shift`` from the netlist, the SPEF and the shift constraints of
+the hand-off.
+
+The timing model is the block's timing without the 5% OCV derate and
+without the clock uncertainty, so the top must apply its own to every arc.
+At SS the clock to ``sliced_tvalid`` at 10 fF is 541.0 ps in the slow view
+of R17, against 542.7 ps in timing without the derate, 569.9 ps with it
+and 587.8 ps as sign-off reads it, with a ``BUFx2_ASAP7_75t_R`` driving
+the clock port. The setup of ``pixel_tdata[0]`` is likewise 19.8 ps earlier
+than derated timing. At the top the chip's clock tree takes the place of
+that driver (*R16 make signoff with the threshold-swap ECO*, section
+"Liberty against timing").
 
 Clocks
 ------
@@ -184,12 +195,12 @@ two clocks. The top needs no phase relation or balance between them.
 
 The budgets count from the mean clock arrival at the block's port
 registers, so the top must balance its registers on each link against the
-clock as it arrives there, which is the ``clk`` pin plus that delay. In R14
+clock as it arrives there, which is the ``clk`` pin plus that delay. In R17
 the mean arrival that sign-off counts the budgets from is 296.3 ps at SS,
 238.9 ps at TT and 209.2 ps at FF for ``clk``, and 81.1, 59.9 and 48.4 ps
 for ``hclk``. Every port register must lie within 47.2 ps (5% of the
-period) of the mean, and in R14 all of them do at every corner, by 20.5 ps
-at most. Over all registers the ``clk`` insertion delay of R14 is
+period) of the mean, and in R17 all of them do at every corner, by 20.5 ps
+at most. Over all registers the ``clk`` insertion delay of R17 is
 290.2 ps at least, 319.1 ps on average and 355.9 ps at most at SS, and
 202.0, 224.5 and 257.6 ps at FF.
 
@@ -285,9 +296,9 @@ them to the M6 straps.
 ==========================  ==================  ================  ====
 figure                      limit               result            run
 ==========================  ==================  ================  ====
-power on the workload                           61.9 mW           R14
-static drop, VDD            3% per rail         0.85%             R14
-static drop, VSS            3% per rail         0.78%             R14
+power on the workload                           61.9 mW           R17
+static drop, VDD            3% per rail         0.85%             R17
+static drop, VSS            3% per rail         0.78%             R17
 ==========================  ==================  ================  ====
 
 The workload is the bench run ``workload`` on the final netlist, at TT.
@@ -301,8 +312,8 @@ Threshold voltages
 ------------------
 
 The block uses LVT, RVT and SLVT cells. SLVT is capped at 28% of cells and
-LVT is free. The flip-flops are LVT and the clock tree is SLVT. R14 has
-3,534 SLVT cells of 106,325 (3.32%).
+LVT is free. The flip-flops are LVT and the clock tree is SLVT. R17 has
+3,533 SLVT cells of 106,259 (3.32%).
 
 Test
 ----
@@ -325,7 +336,7 @@ port              dir  width  function
 Chains 0 to 6 share the core flip-flops in seven vertical slabs of equal
 count, from west to east. Chain 7 holds every fabric flip-flop. Each
 flip-flop passes its inverted output to the next one, so a chain inverts
-once per flip-flop. R14 has 16,186 flip-flops in the eight chains (2,288
+once per flip-flop. R17 has 16,186 flip-flops in the eight chains (2,288
 or 2,289 in each of chains 0 to 6, 165 in chain 7), and its shift
 simulation through every chain on the final netlist passed.
 
@@ -348,27 +359,32 @@ are estimates:
 * The power on the workload and the static drop, which also rest on the
   stated macro power rather than on a model of the macros.
 
-What is not signed off
-----------------------
+Sign-off
+--------
 
-The block is not signed off. The sign-off run of R14, ``make signoff``
-from a clean checkout, ended SIGNOFF OPEN with 25 checks passed and two
-open, each listed with its figure (*R14 make signoff from a clean
-checkout*, *R13 The fixed tree routed, and the ECO's own routing*, and
-*Assemblage-BGU*, section "What is closed and what is open"):
+Run R17 is ``make signoff`` from a clean checkout of release 1.0. Its
+sign-off run gave ``SIGNOFF PASS`` with 27 checks passed and none open,
+and the project's own checks (scan shift, four-state reset, reset release,
+SRAM models and ``check-block``) passed on its final netlist and database
+(*R17 release 1.0 signed off*).
 
-* The router's rules: 31 corner-spacing violations on M2 and M3, each
-  between a net that the timing ECO routed again and a wire that it held.
-  The routing had none before the ECO.
-* DRC: 10 corner-to-corner spacing markers on M2 and M3 at the same
-  places.
+=============================  =========================================
+item                           R17
+=============================  =========================================
+setup, worst                   +4.1 ps at SS (moment SRAM read data, an
+                               estimate); +102.9 ps at TT, +142.9 ps at
+                               FF; ``shift`` +3.19 ns
+hold, worst                    +1.8 ps at FF (``pair_tdata[41]``), +23.6
+                               ps at SS, in both modes
+slew                           317.3 ps at SS against 320 ps
+clock-pin slew at TT           23.9 ps against 60 ps
+router rules, DRC, LVS         clean
+=============================  =========================================
 
-Setup, hold, slew and every clock item are met at SS, TT and FF in both
-modes, the worst hold by 1.7 ps at FF on a coefficient SRAM's write data
-(an estimate on the SRAM's typical view). The block's Liberty read about
-47 ps optimistic against a timing run on sign-off's parasitics for
-``sliced_tvalid`` and ``pixel_tdata[0]`` at SS in run R12, so its port
-figures are no sign-off figures.
+The margins are small. Setup at SS rests on the SRAMs' typical view, and
+hold at FF on one input path whose budget counts from the mean clock
+arrival of the port registers, so a top that balances its clock to the
+block's ports differently moves it.
 
 Hand-off views
 --------------

@@ -10,34 +10,35 @@ figures are the sign-off run's, on extracted parasitics at SS, TT and FF,
 and its DRC column counts the router's violations (the sign-off deck judged
 nothing outside the classes that stock blocks break too).
 
-====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
-run   commit   stage       ABC script     WNS (ps)  TNS (ns)  hold     hold buffers  overflow  DRC  cells    area (um2)
-====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
-R01a  f303317  synthesis   speed, 8 bins  n/r       n/r       n/r      n/r           n/r       n/r  120,112  33,814
-R01b  f303317  synthesis   speed, 6 bins  n/r       n/r       n/r      n/r           n/r       n/r  116,172  33,305
-R02a  0b5596c  placement   speed          -201.9    -18.0     n/r      n/r           n/r       n/r  115,455  34,952
-R02b  0b5596c  placement   default        -190.8    -23.0     n/r      n/r           n/r       n/r  99,819   33,422
-R03A  1878cc3  placement   default        -183.1    -1.33     n/r      n/r           n/r       n/r  100,973  33,587
-R03B  1878cc3  placement   speed          -87.8     -1.21     n/r      n/r           n/r       n/r  115,950  35,011
-R03C  4681718  placement   default        -67.7     -0.23     n/r      n/r           n/r       n/r  101,062  33,598
-R04   916b582  placement   default        -14.5     -0.017    n/r      n/r           n/r       n/r  101,079  33,596
-R05a  b6495e7  global rt.  default        -230.1    -0.61     -184.8   n/r           0         n/r  101,081  34,465
-R05b  b6495e7  clock tree  default        -113.8    -17.9     n/r      n/r           n/r       n/r  101,081  n/r
-R06a  db59ed3  clock tree  default        +0.2      0.0       -174     5,548         n/r       n/r  100,860  n/r
-R06b  db59ed3  clock tree  default        -0.3      -0.0005   -140     5,552         n/r       n/r  100,860  n/r
-R06c  b461774  global rt.  default        -142.8    -4.85     -91 FF   5,578         0         n/r  100,860  34,369
-R07   4a8b83a  routed      default        +5.6      0.0       -48 FF   9,111         0         0    100,860  35,109
-R08   75511b3  global rt.  default        -0.02     -0.00002  +8.4     2,258         0         n/r  100,871  34,611
-R09   50815ba  placement   default        -35.2     -0.27     n/r      n/r           n/r       n/r  100,851  n/r
-R10   71e40a5  global pl.  default        n/r       n/r       n/r      n/r           n/r       n/r  n/r      n/r
-R11   4585c47  global rt.  default        -18.3     -0.044    +9.5     2,418         0         n/r  100,851  34,490
-R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF  2,591         0         0    100,851  34,682
-R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF  2,533         0         0    100,851  34,543
-R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         41   100,851  34,548
-R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF  2,598         0         31   100,851  34,548
-R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF 2,533         0         n/r  n/r      n/r
-R16   dada5a6  ECO routed  default        +4.09     0.0       -0.76 FF 2,533         0         0    100,851  34,543
-====  =======  ==========  =============  ========  ========  =======  ============  ========  ===  =======  ==========
+====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
+run   commit   stage       ABC script     WNS (ps)  TNS (ns)  hold      hold buffers  overflow  DRC  cells    area (um2)
+====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
+R01a  f303317  synthesis   speed, 8 bins  n/r       n/r       n/r       n/r           n/r       n/r  120,112  33,814
+R01b  f303317  synthesis   speed, 6 bins  n/r       n/r       n/r       n/r           n/r       n/r  116,172  33,305
+R02a  0b5596c  placement   speed          -201.9    -18.0     n/r       n/r           n/r       n/r  115,455  34,952
+R02b  0b5596c  placement   default        -190.8    -23.0     n/r       n/r           n/r       n/r  99,819   33,422
+R03A  1878cc3  placement   default        -183.1    -1.33     n/r       n/r           n/r       n/r  100,973  33,587
+R03B  1878cc3  placement   speed          -87.8     -1.21     n/r       n/r           n/r       n/r  115,950  35,011
+R03C  4681718  placement   default        -67.7     -0.23     n/r       n/r           n/r       n/r  101,062  33,598
+R04   916b582  placement   default        -14.5     -0.017    n/r       n/r           n/r       n/r  101,079  33,596
+R05a  b6495e7  global rt.  default        -230.1    -0.61     -184.8    n/r           0         n/r  101,081  34,465
+R05b  b6495e7  clock tree  default        -113.8    -17.9     n/r       n/r           n/r       n/r  101,081  n/r
+R06a  db59ed3  clock tree  default        +0.2      0.0       -174      5,548         n/r       n/r  100,860  n/r
+R06b  db59ed3  clock tree  default        -0.3      -0.0005   -140      5,552         n/r       n/r  100,860  n/r
+R06c  b461774  global rt.  default        -142.8    -4.85     -91 FF    5,578         0         n/r  100,860  34,369
+R07   4a8b83a  routed      default        +5.6      0.0       -48 FF    9,111         0         0    100,860  35,109
+R08   75511b3  global rt.  default        -0.02     -0.00002  +8.4      2,258         0         n/r  100,871  34,611
+R09   50815ba  placement   default        -35.2     -0.27     n/r       n/r           n/r       n/r  100,851  n/r
+R10   71e40a5  global pl.  default        n/r       n/r       n/r       n/r           n/r       n/r  n/r      n/r
+R11   4585c47  global rt.  default        -18.3     -0.044    +9.5      2,418         0         n/r  100,851  34,490
+R12   8c8af51  routed      default        -8.7      -0.009    -3.8 FF   2,591         0         0    100,851  34,682
+R13   78a6343  routed      default        -6.6      -0.007    -3.8 FF   2,533         0         0    100,851  34,543
+R13e  31327b3  ECO routed  default        +9.9      0.0       +1.7 FF   2,598         0         41   100,851  34,548
+R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF   2,598         0         31   100,851  34,548
+R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF  2,533         0         n/r  n/r      n/r
+R16   dada5a6  ECO routed  default        +4.09     0.0       -0.76 FF  2,533         0         0    100,851  34,543
+R17   6137e88  ECO routed  default        +4.09     0.0       +1.79 FF  2,533         0         0    100,851  34,543
+====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
 area that the flow reports after detailed placement (for R01, after
@@ -67,7 +68,8 @@ threshold swaps; its figures are the ECO's own reading of sign-off's
 extraction in func mode, with no sign-off run on it and no buffer added.
 R16 is ``make signoff`` from a clean checkout with that ECO, given like
 R14; its hold figure is the one failing path, and its hold buffers are the
-flow's alone (the ECO added none).
+flow's alone (the ECO added none). R17 is release 1.0, given like R16,
+and signed off.
 
 Records:
 
@@ -108,5 +110,7 @@ Records:
 * ``r16_clean_signoff.rst``: ``make signoff`` with the swap ECO, clean
   routing and DRC, the one input hold path that failed and why the ECO
   read it differently, and the block's Liberty compared with timing.
+* ``r17_release.rst``: release 1.0, ``make signoff`` from a clean
+  checkout with ``SIGNOFF PASS``, and its hand-off.
 * ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
-  --record`` on R14; the ``record`` check compares later runs with it.
+  --record`` on R17; the ``record`` check compares later runs with it.

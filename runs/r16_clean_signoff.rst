@@ -98,34 +98,31 @@ Liberty against timing
 ----------------------
 
 The flow's own SPEF of R16 is byte for byte sign-off's extraction, apart
-from the date line, so the extraction plays no part in the difference
-that R12 found. The slow view was written three times from R16's base
-database, each in a session of its own, and the arcs compared with
-``report_checks`` in the same session (``sliced_tvalid`` at 10 fF, setup
-of ``pixel_tdata[0]``, falling data):
+from the date line, so the extraction plays no part in the difference of
+about 47 ps that R12 found between the block's Liberty and timing.
 
-==============================  ==================  ========================  ================
-constraints of the session      Liberty, clock to   timing, clock to          Liberty setup
-                                ``sliced_tvalid``   ``sliced_tvalid``         ``pixel_tdata[0]``
-==============================  ==================  ========================  ================
-views (no driving cells)        568.4 ps            569.9 ps                  -122.8 ps
-views without the 5% derate     568.4 ps            542.7 ps                  -122.8 ps
-final (BUFx2 on every input)    585.4 ps            587.8 ps                  -107.5 ps
-==============================  ==================  ========================  ================
+Timing of two arcs was read on R16's base database at SS in sessions of
+their own, with three sets of constraints. The Liberty is the slow view of
+R17's hand-off, written by ``flow/views.tcl`` (neither arc's path holds a
+cell that R17's ECO swapped). Three views written in the sessions that
+first ran ``report_checks`` came out 27 ps later on every clock-to-output
+arc than ``flow/views.tcl`` writes for the same path, whatever the
+constraints, so they are not used here.
 
-The derate lines of the constraints do not change the Liberty at all,
-while the timing moves by 27 ps with them. The clock port's driving cell
-adds 17 ps to every clock-to-output arc, as expected; the top puts its own
-driver in its place. The two kinds of arc then part ways:
+================================  ==============================  ==============================
+constraints of the session        clock to ``sliced_tvalid``      setup of ``pixel_tdata[0]``
+                                  at 10 fF                        (falling, no uncertainty)
+================================  ==============================  ==============================
+no driving cells, no derate       542.7 ps                        -122.7 ps
+no driving cells, 5% derate       569.9 ps                        -103.0 ps
+BUFx2 on every input, derate      587.8 ps                        n/r
+Liberty, R17 hand-off             541.0 ps                        -122.8 ps
+================================  ==============================  ==============================
 
-* the setup arc of ``pixel_tdata[0]`` equals the timing without the
-  derate and without the 28 ps of clock uncertainty (-94.7 ps with the
-  uncertainty, so -122.7 ps without it), and lies 19.8 ps below the
-  derated timing (-103.0 ps without the uncertainty);
-* the clock-to-output arc of ``sliced_tvalid`` lies within 1.5 ps of the
-  derated timing and 25.7 ps above the timing without the derate.
-
-Why the clock-to-output arc carries what looks like the derate while the
-setup arc does not was not found. For the integration notes this means
-that the input setup arcs need the top's own OCV derate and uncertainty,
-and that the output arcs already match sign-off's derated figure.
+The Liberty is the block's timing without the OCV derate and without the
+clock uncertainty, within 2 ps on both arcs. Against sign-off's reading
+(derate and a BUFx2 on the clock port) its clock-to-output arc is 46.8 ps
+early: 27.2 ps of derate and 17.9 ps of driver. That is R12's 47 ps. The
+driver is left out on purpose, since the top times its own clock tree to
+the pin; the derate and the uncertainty must be applied at the top, as for
+any timing model of a block.

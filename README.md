@@ -10,56 +10,62 @@ OpenROAD-flow-scripts and the project's own Tcl hooks at 943 ps (1.06 GHz at
 SS, 0.63 V, 100 C). It holds nine SRAM macros: six `fakeram_256x128` for the
 moment store and three `fakeram7_2048x39` for the coefficient grid.
 
-![Routed block, run R14](doc/images/routed.png)
+![Routed block, run R17](doc/images/routed.png)
 
-The picture is the routed block of run R14 after the timing ECO, drawn by
+The picture is the routed block of run R17 (release 1.0), drawn by
 `flow/image.py` from the final DEF: cells and fill in blue, macros in
 purple, signal wires on M4 (green), M5 (orange), M6 (grey) and M7 (red),
 ports in yellow. The coefficient macros stand at the west edge, the moment
 macros in mirrored pairs at the north edge, and the slicer's output FIFO is
 the island near the east edge.
 
+## Release 1.0
+
+Release 1.0 is commit 6137e88. Run R17 is `make signoff` from a clean
+checkout of it followed by `make handoff HANDOFF_RUN=R17`
+(`runs/r17_release.rst`), and it gave `SIGNOFF PASS` for `bgu` in both
+modes at SS, TT and FF, with 27 checks passed and none pending. The
+project's own checks passed on the same database: scan shift through every
+chain, the four-state reset check, the reset release check, the SRAM model
+check and `make check-block`. The block is signed off. The commits after
+6137e88 add only R17's records, its picture and the documents that quote it.
+
+Figures that rest on the SRAMs' typical-only Liberty views (paths through
+a macro, power, IR drop) are estimates. The block is flat, so its flat
+timing is each run's timing.
+
 ## Targets and results
 
-The block is not signed off. Run R14 is `make signoff` from a clean
-checkout of commit f3983ad, with commits 31327b3, 5a28e59 and d442f33
-pulled in before the first step that reads what they change
-(`runs/r14_clean_signoff.rst`). It reached the sign-off run in 2 h 52 min
-and ended `SIGNOFF OPEN`: 25 checks pass, and `routing` and `drc` stay
-open on 31 corner-spacing violations that the timing ECO's reroute left
-against held wires (10 DRC markers at the same places); the routing had
-none before the ECO. Setup, hold, slew and every clock item are met at
-SS, TT and FF in both modes. Figures that rest on the SRAMs' typical-only
-Liberty views (paths through a macro, power, IR drop) are estimates. The
-block is flat, so its flat timing is each run's timing.
+Every figure is from run R17 on commit 6137e88 unless the row says
+otherwise.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | R14: +9.9 ps in `func` at SS, +102.9 ps at TT, +142.9 ps at FF, +3.19 ns in `shift` (before the ECO: -6.6 ps on one endpoint, R13) | signoff `slack`, run R14 |
-| hold, SS and FF | 8 ps uncertainty | R14: +1.7 ps at FF on a coefficient SRAM's write data (an estimate), +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow and 65 in the ECO (R07: 9,111) | signoff `slack`, run R14 |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | R14 routed: 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF (R12: 411.7 ps latest, 136.7 ps spread) | `make check-block`, run R14 |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | R14: worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS, 19.0 ps at FF | signoff `clocks`, run R14 |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | R14: worst slew 306.4 ps against 320 ps at SS; every port buffered, no capacitance miss | signoff `electrical`, run R14 |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on R14's final netlist from four starts | bench run `flat`; signoff `gatesim`, run R14 |
-| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on R14's final netlist | bench run `workload`; signoff `gatesim`, run R14 |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on R14's final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim`, run R14 |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,325 placed | signoff `size` and `placement`, run R14 |
-| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | flow/config.mk; `make check-block`, run R14 |
-| SLVT share | at most 28% of cells | 3.32%, 3,534 of 106,325 (the tree in SLVT) | `make check-block`, run R14 |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | signoff `routing`, `make check-block`, run R14 |
-| router rules | no violation | R14: 31 corner-spacing violations after the ECO (M2 13, M3 18), each between a net that the ECO routed and a held wire; 0 before the ECO (R13) | signoff `routing`, runs R13 and R14 |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir`, run R14 |
-| power on the workload | none set | 61.9 mW at TT, 9.4 mW of it in the clock tree and 38.8 mW the stated macro power (estimate; activity from the bench run `workload` on the final netlist, 100% of pins annotated) | signoff `power`, run R14 |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | R14: 10 corner-to-corner spacing markers (M2.S.6 5, M3.S.6 5) at the ECO's violations, none before the ECO (R13); LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna`, runs R13 and R14 |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage`, run R14 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`, run R14; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on R14's final netlist | signoff, run R14 |
-| netlist against RTL | pass | passes on R14's final netlist | signoff `rtl`, run R14 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by R14 (`make views`, one corner a session, without input driving cells) and collected by `make handoff HANDOFF_RUN=R14` with its manifest | run R14 |
-| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on R14's final netlist | `make check-scan-shift`, run R14 |
-| control outputs after reset | never unknown | pass | `make check-xprop` in CI |
-| build time | the whole `make signoff` within about five hours | R14: 3 h 50 min in all, 2 h 52 min of it to the start of the sign-off run, on a shared machine; detailed routing 37 min 49 s at twelve threads alone (R13), peak 20.0 GB (R12: 2 h 57 min, 42.8 GB) | runs R13 and R14 |
-| sign-off | SIGNOFF PASS | R14: SIGNOFF OPEN, 25 checks pass, `routing` and `drc` open on the ECO's corner-spacing violations; figures recorded in `runs/signoff.csv` | `make signoff`, run R14 |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | signoff `slack` |
+| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | signoff `slack` |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | `make check-block` |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS, 19.0 ps at FF | signoff `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered, no capacitance miss | signoff `electrical` |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | bench run `flat`; signoff `gatesim` |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | bench run `workload`; signoff `gatesim` |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim` |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | signoff `size`; `make check-block` |
+| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | flow/config.mk; signoff `goals`; `make check-block` |
+| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 (the tree in SLVT) | `make check-block` |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | signoff `routing`; `make check-block` |
+| router rules | no violation | 0 violations, 0 shorts, 0 opens | signoff `routing` |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir` |
+| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist, 100% of pins annotated) | signoff `power` |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes (nothing outside the classes that stock blocks break); LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | signoff |
+| netlist against RTL | pass | passes on the final netlist | signoff `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` (one corner a session, without input driving cells) and collected by `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff` |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | `make check-scan-shift` |
+| control outputs after reset | never unknown | pass | `make check-xprop`, also in CI |
+| build time | the whole `make signoff` within about five hours | 1 h 47 min in all: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the ECO, views, sign-off run and own checks 48 min | run R17 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; figures recorded in `runs/signoff.csv` | `make signoff` |
 
 ## RTL freeze
 
@@ -87,29 +93,34 @@ Closed:
   clones, our own clock trunk with balanced leaves and chains stitched
   again by leaf, the repair after the tree and after global routing, the
   timing ECO stage and the views (`flow/`);
-* timing on the routed block: R14 meets setup, hold and slew at SS, TT
-  and FF in both modes on sign-off's extraction, and passes placement,
-  macros, grid, LVS, parasitics, corners, crossings, equivalence,
-  structure, the check against the RTL, the gate-level bench with both
-  measurements, power, IR and the constraint checks
-  (`runs/r14_clean_signoff.rst`);
-* `make signoff` in one piece from a clean checkout (R14), which rebuilt
-  R11's placement and R13's routing bit for bit and reached the sign-off
-  run in 2 h 52 min on a shared machine;
+* sign-off: `make signoff` from a clean checkout of release 1.0 (R17)
+  gave `SIGNOFF PASS` in 1 h 47 min, and the own checks passed
+  (`runs/r17_release.rst`);
+* timing on the routed block: R17 meets setup, hold and slew at SS, TT and
+  FF in both modes on sign-off's extraction;
+* routing and DRC after the ECO: the ECO repairs by threshold swaps, which
+  change no wire, so the router's clean result stands (R16 and R17);
+  R14's buffer ECO had left 31 corner-spacing violations against held
+  wires (`runs/r16_clean_signoff.rst`);
 * the clock tree at its causes: our own trunk (R08, spread from 292.8 to
   95.7 ps against the stock builder), and in R12 the clock nets that were
   routed on M2 and M3, the dummy loads that held leaf buffers away from
-  their registers and the builder's non-default rule. Routed, R14's tree
+  their registers and the builder's non-default rule. Routed, R17's tree
   meets both of the project's bars (355.9 ps latest, 65.7 ps spread at SS)
   and every clock item of sign-off;
 * detailed routing time: without the non-default rule it fell from
   2 h 57 min to 37 min 49 s at twelve threads, and its peak memory from
   42.8 to 20.0 GB, with about the same violations in each iteration
   (`runs/r13_routed.rst`);
-* the timing ECO as a stage (`make eco`): repair on sign-off's parasitics,
-  which it reads exactly, then detailed routing of the changed nets alone
-  with every other wire held; on R13 it routed 292 nets in 8 minutes at
-  four threads and left every held wire as it was;
+* the timing ECO as a stage (`make eco`): on sign-off's parasitics and
+  with the constraints read after them, as sign-off reads them, it repairs
+  setup, slew and hold by threshold swaps first (73 in R17, the capturing
+  flip-flop included for hold), then by buffers with detailed routing of
+  the changed nets alone where the swaps leave a miss (none in R17);
+* the block's Liberty against sign-off: it equals the block's timing
+  without the OCV derate and the clock uncertainty, which the top applies;
+  R12's 47 ps are 27 ps of derate and 18 ps of the clock port's driver
+  (`runs/r16_clean_signoff.rst`);
 * the `rtl` mismatch diagnosed and fixed in synthesis
   (`runs/r09_rtl_register_names.rst`);
 * CI through global placement in about 20 minutes (`runs/r10_ci_time.rst`);
@@ -119,22 +130,16 @@ Closed:
   one edge apart in both orders (design review row R8), and the SRAM models'
   overwriting write (row 9).
 
-Open (each in `signoff/pending` with its figure, or below):
+Open (`signoff/pending` is empty; each item below is written down with
+its reason):
 
-* the ECO's reroute leaves router-rule violations against held wires: 31
-  corner-spacing violations on M2 and M3 in R14, and 10 DRC markers at the
-  same places. The router does not check corner spacing against the
-  special wiring that holds the unchanged nets. Since commit a664fea the
-  ECO repairs by threshold swaps first, which change no wire: on R15's
-  rebuilt base, 66 swaps took setup from -6.57 to +4.09 ps and hold from
-  -3.77 to +0.24 ps at the ECO's reading of sign-off's parasitics (func
-  mode), with no net routed again (`runs/r15_threshold_swap_eco.rst`).
-  No sign-off run and no `make signoff` in one piece has been made with
-  it yet, so both rows stay in `signoff/pending` with R14's figures;
-* the block's Liberty reads about 47 ps optimistic against a timing run on
-  sign-off's parasitics, both for the clock to output of `sliced_tvalid`
-  and for the setup of `pixel_tdata[0]` at SS; the cause is not separated
-  (`runs/r12_routed.rst`);
+* the margins are thin: setup +4.09 ps at SS on the moment SRAMs' read
+  data (an estimate on their typical view) and hold +1.79 ps at FF on one
+  input path (`pair_tdata[41]`);
+* the ECO's buffer branch, for misses that no swap repairs, routes the
+  changed nets against held wires, and the router does not check corner
+  spacing against them (31 violations in R14). No run since R14 has needed
+  it;
 * the cell count is twice the plan's first estimate
   (`runs/r01_first_synthesis.rst`);
 * three mutants of the default draw cannot be seen at the ports: the
@@ -210,13 +215,15 @@ checks added and the package installation included, passed in 23.9
 minutes on an otherwise idle machine, on a clean clone of commit 664af00
 in 24.9 minutes, with an ECO round running beside it for part of the
 time, and on a clean clone of commit 82a9448 in 20.8 minutes, beside
-R14's sign-off run.
+R14's sign-off run. On a clean clone of 6137e88 (release 1.0) it passed in
+13.4 minutes at the lowest priority beside R17's routing.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
 the results repeat), sign-off's extraction of that database, which the
-timing ECO on the routed database reads (`make eco`: repair, then
-detailed routing of the changed nets alone), the views of the ECO database
+timing ECO on the routed database reads (`make eco`: threshold swaps
+first, then buffers with detailed routing of the changed nets alone where
+a miss is left), the views of the ECO database
 (LEF, and Liberty for each corner written in a session of its own), `signoff
 run --record` on every check of the ECO database, and the own checks
 (`check-scan-shift`, `check-xprop`, `check-reset-release`,
