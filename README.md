@@ -21,9 +21,11 @@ the island near the east edge.
 
 ## Release 1.0
 
-Release 1.0 is commit 6137e88. Run R17 is `make signoff` from a clean
-checkout of it followed by `make handoff HANDOFF_RUN=R17`
-(`runs/r17_release.rst`), and it gave `SIGNOFF PASS` for `bgu` in both
+Release 1.0 is commit 6137e88 (tag `v1.0`). Run R17 is `make signoff`
+from a clean checkout of it followed by `make handoff HANDOFF_RUN=R17`
+(`runs/r17_release.rst`). The fresh clone was made at 17fc0fe and brought
+to 6137e88 during `make final`, before any step that reads a file those
+commits change, so every step read the files of 6137e88. It gave `SIGNOFF PASS` for `bgu` in both
 modes at SS, TT and FF, with 27 checks passed and none pending. The
 project's own checks passed on the same database: scan shift through every
 chain, the four-state reset check, the reset release check, the SRAM model
