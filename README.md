@@ -21,7 +21,7 @@ the island near the east edge.
 
 ## Release 1.0
 
-Release 1.0 is commit 6137e88 (tag `v1.0`). Run R17 is `make signoff`
+Release 1.0 is commit 6137e88. Run R17 is `make signoff`
 from a clean checkout of it followed by `make handoff HANDOFF_RUN=R17`
 (`runs/r17_release.rst`). The fresh clone was made at 17fc0fe and brought
 to 6137e88 during `make final`, before any step that reads a file those
