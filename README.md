@@ -218,7 +218,8 @@ minutes on an otherwise idle machine, on a clean clone of commit 664af00
 in 24.9 minutes, with an ECO round running beside it for part of the
 time, and on a clean clone of commit 82a9448 in 20.8 minutes, beside
 R14's sign-off run. On a clean clone of 6137e88 (release 1.0) it passed in
-13.4 minutes at the lowest priority beside R17's routing.
+13.4 minutes at the lowest priority beside R17's routing, and on a clean
+clone of 0155bfc in 10.2 minutes on an otherwise idle machine.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
