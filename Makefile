@@ -1,6 +1,23 @@
 FLOW_HOME ?= /opt/orfs/flow
 PROJECT_DIR := $(CURDIR)
-FLOW_WORK := $(PROJECT_DIR)/build/flow
+
+# CONFIGURATIONS
+# Release 1.0 (bgu) and its compact derivative (bgu_compact) share the
+# netlist and the scripts. Each has its own outline and placement settings,
+# flow and sign-off configuration and build folders. The compact targets
+# below run the same recipes with CONFIG=bgu_compact.
+CONFIG ?= bgu
+ifeq ($(CONFIG),bgu)
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
+BUILD_SUFFIX :=
+else ifeq ($(CONFIG),bgu_compact)
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config_compact.mk
+BUILD_SUFFIX := -compact
+else
+$(error CONFIG is bgu or bgu_compact, not $(CONFIG))
+endif
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+FLOW_WORK := $(PROJECT_DIR)/build/flow$(BUILD_SUFFIX)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bgu/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bgu/base
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
@@ -10,7 +27,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 # the list is given on the command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 ORFS := $(MAKE) -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
@@ -26,16 +43,22 @@ GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FUNCTION_OUT := $(PROJECT_DIR)/build/signoff/function
 EARLY_OUT := $(FLOW_WORK)/signoff-early
 
-.PHONY: ci-checks ci-placed
+.PHONY: ci-checks ci-placed ci-placed-compact check-config-cross shared-synth
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 
 ci-checks: test-model function check-xprop check-xprop-fail check-reset-release check-reset-release-fail \
-  check-sram-models check-sram-models-fail ci-placed
+  check-sram-models check-sram-models-fail ci-placed ci-placed-compact
 
-ci-placed: flow
-	$(MAKE) check-floorplan check-floorplan-fail ci-block-fail early
+ci-placed: synth
+	$(MAKE) flow
+	$(MAKE) check-floorplan check-floorplan-fail check-config-cross ci-block-fail early
+
+# The derivative from the same netlist, beside release 1.0's flow.
+ci-placed-compact: synth
+	$(MAKE) CONFIG=bgu_compact flow
+	$(MAKE) CONFIG=bgu_compact check-floorplan check-floorplan-fail check-config-cross early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -50,6 +73,20 @@ ci-block-fail:
 synth:
 	$(ORFS) synth
 
+# The derivative places release 1.0's synthesized netlist. It is made in
+# release 1.0's folder and copied with its dates, so that the flow takes it
+# as up to date.
+ifeq ($(CONFIG),bgu)
+shared-synth:
+else
+SYNTH_SOURCE := $(PROJECT_DIR)/build/flow/results/asap7/bgu/base
+shared-synth:
+	$(MAKE) CONFIG=bgu synth
+	mkdir -p $(FLOW_RESULTS)
+	cd $(SYNTH_SOURCE) && cp -p 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
+	  clock_period.txt mem.json $(FLOW_RESULTS)/
+endif
+
 floorplan:
 	$(ORFS) floorplan
 
@@ -62,7 +99,7 @@ place:
 # built this way therefore lacks the floorplan and global placement reports.
 # ORFS runs with one job, since its rules for the SDC files do not hold
 # under make -j.
-flow:
+flow: shared-synth
 	$(ORFS) -j 1 SKIP_REPORT_METRICS=1 3_3_place_gp
 	$(MAKE) check-flow-logs
 
@@ -79,7 +116,7 @@ check-flow-logs:
 FLOORPLAN_CHECK := CHECK_LEGALIZED=0 openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 check-floorplan:
-	CHECK_ODB=$(GLOBAL_PLACED_ODB) CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_CHECK)
+	CHECK_ODB=$(GLOBAL_PLACED_ODB) CHECK_CONFIG=$(FLOW_CONFIG) $(FLOORPLAN_CHECK)
 
 # Run the check and require it to fail with a message that contains the
 # text given.
@@ -109,15 +146,43 @@ check-floorplan-fail:
 	  'write_db $(CHECK_BAD)/lost_supply.odb' > $(CHECK_BAD)/lose_supply.tcl
 	openroad -no_init -exit $(CHECK_BAD)/move_macro.tcl
 	openroad -no_init -exit $(CHECK_BAD)/lose_supply.tcl
-	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' \
-	  $(PROJECT_DIR)/flow/config.mk > $(CHECK_BAD)/config.mk
-	$(call expect_floorplan_failure,$(CHECK_BAD)/moved_macro.odb,$(PROJECT_DIR)/flow/config.mk,is not flush with the east core edge)
-	$(call expect_floorplan_failure,$(CHECK_BAD)/lost_supply.odb,$(PROJECT_DIR)/flow/config.mk,is not on VDD)
+	{ cat $(FLOW_CONFIG); echo 'export MAX_ROUTING_LAYER = M8'; } > $(CHECK_BAD)/config.mk
+	$(call expect_floorplan_failure,$(CHECK_BAD)/moved_macro.odb,$(FLOW_CONFIG),is not flush with the east core edge)
+	$(call expect_floorplan_failure,$(CHECK_BAD)/lost_supply.odb,$(FLOW_CONFIG),is not on VDD)
 	$(call expect_floorplan_failure,$(GLOBAL_PLACED_ODB),$(CHECK_BAD)/config.mk,MAX_ROUTING_LAYER is M8)
 	@echo "check-floorplan-fail: the moved macro, the lost supply and the M8 setting were rejected"
 
+# Each configuration's checks must reject the other configuration's placed
+# database for its outline and utilization.
+ifeq ($(CONFIG),bgu)
+OTHER_CONFIG := $(PROJECT_DIR)/flow/config_compact.mk
+else
+OTHER_CONFIG := $(PROJECT_DIR)/flow/config.mk
+endif
+CROSS_WORK := $(FLOW_WORK)/check-config-cross
+CROSS_ITEMS := 'die outline' 'core outline' 'starting utilization'
+
+check-config-cross:
+	mkdir -p $(CROSS_WORK)
+	@status=0; CHECK_ODB=$(GLOBAL_PLACED_ODB) CHECK_CONFIG=$(OTHER_CONFIG) $(FLOORPLAN_CHECK) \
+	  > $(CROSS_WORK)/floorplan.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(CROSS_WORK)/floorplan.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL core area differs' $(CROSS_WORK)/floorplan.log \
+	  || ! grep -q '^FAIL utilization .* is outside' $(CROSS_WORK)/floorplan.log; then \
+	  echo "check-config-cross: the floorplan check of $(notdir $(OTHER_CONFIG)) took this database"; exit 1; \
+	fi
+	@status=0; BLOCK_ODB=$(GLOBAL_PLACED_ODB) BLOCK_ROUTED=0 BLOCK_CORNER=SS BLOCK_WORK=$(CROSS_WORK) \
+	  FLOW_HOME=$(FLOW_HOME) BLOCK_CONFIG=$(OTHER_CONFIG) openroad -no_init -exit $(PROJECT_DIR)/scripts/check_block.tcl \
+	  > $(CROSS_WORK)/block.log 2>&1 || status=$$?; \
+	sed -n '/^item /,$$p' $(CROSS_WORK)/block.log | grep -E '^(item|die|core|starting)'; \
+	if [ $$status -eq 0 ]; then echo "check-config-cross: check-block of $(notdir $(OTHER_CONFIG)) passed this database"; exit 1; fi; \
+	for item in $(CROSS_ITEMS); do \
+	  grep -q "^$$item .* FAIL$$" $(CROSS_WORK)/block.log || { echo "check-config-cross: '$$item' was not rejected"; exit 1; }; \
+	done; \
+	echo "check-config-cross: $(notdir $(OTHER_CONFIG)) rejected the outline and utilization of $(CONFIG)"
+
 early:
-	signoff run signoff/bgu.toml -j 6 --early $(GLOBAL_PLACED_ODB) --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --early $(GLOBAL_PLACED_ODB) --out $(EARLY_OUT)
 
 # Layout picture of the placed design, drawn by KLayout from a DEF.
 image:
@@ -132,7 +197,7 @@ image:
 # in both modes and corners, and the project's own checks. It takes hours,
 # so it runs outside CI. make -k runs every check even when an earlier one
 # fails.
-SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/bgu
+SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/$(CONFIG)
 SIGNOFF_VARIANT := eco
 SIGNOFF_RESULTS := $(FLOW_WORK)/results/asap7/bgu/$(SIGNOFF_VARIANT)
 
@@ -146,7 +211,7 @@ signoff: final
 # clock tree and routing run at twelve, also fixed, and take most of the time.
 ROUTE_CORES := 12
 
-final:
+final: shared-synth
 	$(ORFS) place
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	$(MAKE) check-flow-logs
@@ -168,7 +233,7 @@ views:
 SIGNOFF_FLAGS := --record
 
 signoff-run:
-	signoff run signoff/bgu.toml -j 8 $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # ECO
 # Setup, slew and hold repair on the routed database with parasitics
@@ -181,11 +246,11 @@ signoff-run:
 # Only the extraction of the sign-off run is made for the base database,
 # in about 15 minutes against 51 for the whole run (run R12).
 ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
-ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/bgu-base-parasitics
+ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/$(CONFIG)-base-parasitics
 ECO_HOLD_MARGIN := 5
 
 eco:
-	signoff run signoff/bgu.toml -j 8 --only parasitics -D variant=base --out $(ECO_PARASITICS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only parasitics -D variant=base --out $(ECO_PARASITICS)
 	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_WORK)/6_0_base.odb
@@ -211,3 +276,24 @@ clean-flow:
 include scripts/own_checks.mk
 include scripts/block_checks.mk
 include scripts/handoff.mk
+
+# COMPACT DERIVATIVE
+# Release 1.1's targets, the same recipes with the derivative's configuration.
+COMPACT := $(MAKE) CONFIG=bgu_compact
+
+.PHONY: flow-compact final-compact signoff-compact handoff-compact check-block-compact
+
+flow-compact:
+	$(COMPACT) flow
+
+final-compact:
+	$(COMPACT) final
+
+signoff-compact:
+	$(COMPACT) signoff
+
+handoff-compact:
+	$(COMPACT) handoff
+
+check-block-compact:
+	$(COMPACT) check-block

@@ -1,7 +1,7 @@
-BLOCK_ODB ?= $(PROJECT_DIR)/build/flow/results/asap7/bgu/base/6_final.odb
+BLOCK_ODB ?= $(FLOW_WORK)/results/asap7/bgu/base/6_final.odb
 BLOCK_CORNERS ?= SS FF
-BLOCK_WORK ?= $(PROJECT_DIR)/build/flow/check-block
-BLOCK_CHECK := FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_DIR)/scripts/check_block.tcl
+BLOCK_WORK ?= $(FLOW_WORK)/check-block
+BLOCK_CHECK := FLOW_HOME=$(FLOW_HOME) BLOCK_CONFIG=$(FLOW_CONFIG) openroad -no_init -exit $(PROJECT_DIR)/scripts/check_block.tcl
 
 .PHONY: check-block check-block-fail
 

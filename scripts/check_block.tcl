@@ -33,7 +33,7 @@ proc finish {} {
 }
 
 # SETTINGS
-foreach variable {BLOCK_ODB BLOCK_CORNER BLOCK_WORK FLOW_HOME} {
+foreach variable {BLOCK_ODB BLOCK_CONFIG BLOCK_CORNER BLOCK_WORK FLOW_HOME} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     row "setting $variable" "set" "not set" FAIL
     finish
@@ -53,6 +53,19 @@ if {$corner ni {SS FF}} {
 # and its routing layers then go unchecked.
 set expect_routed [expr {![info exists ::env(BLOCK_ROUTED)] || $::env(BLOCK_ROUTED) ne "0"}]
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
+
+# The outline and the starting utilization band stand in the configuration
+# file itself, not in a file that it includes.
+source $project_dir/scripts/flow_config.tcl
+if {[catch {
+  set settings [read_flow_config $::env(BLOCK_CONFIG) $project_dir]
+  set die_plan [own_setting $settings $::env(BLOCK_CONFIG) DIE_AREA]
+  set core_plan [own_setting $settings $::env(BLOCK_CONFIG) CORE_AREA]
+  set starting_band [own_setting $settings $::env(BLOCK_CONFIG) BGU_START_UTILIZATION]
+} message]} {
+  row "configuration" [file tail $::env(BLOCK_CONFIG)] $message FAIL
+  finish
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform_dir
 file mkdir $::env(BLOCK_WORK)
@@ -89,11 +102,9 @@ proc box_text {values} {
 }
 
 # OUTLINE
-# The die and core are fixed by the specification and never grow.
+# The die and core are those of the configuration.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_plan {0 0 305.424 218.16}
-set core_plan {2.16 2.16 303.264 216.0}
 proc same_box {box plan} {
   foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] planned $plan {
     if {$value != round($planned * $::dbu)} {
@@ -152,12 +163,14 @@ row "macros (um2)" "9 macros" [format "%.1f, %d macros" $macro_area $macro_count
 row "standard cells (um2)" "" [format "%.1f, %d cells" $cell_area $cell_count] info
 row "cells not counted" "" [expr {$skipped_text eq "" ? "none" : $skipped_text}] info
 
-# The core was sized from the first synthesis, whose standard-cell area and
-# scan swap are given in the specification's floorplan section.
+# Every outline is sized from the first synthesis, whose standard-cell area
+# and scan swap are given in the specification's floorplan section.
 set synthesized_area 14718.0
 set scan_swap_area 950.1
 set starting [expr {100.0 * ($synthesized_area + $scan_swap_area + $macro_area) / $core_area}]
-row "starting utilization" "53% (52.5 to 53.5)" [format "%.1f%%" $starting] [bar [expr {$starting >= 52.5 && $starting < 53.5}]]
+lassign $starting_band lowest highest
+row "starting utilization" [format "%g%% (%g to %g)" [expr {($lowest + $highest) / 2.0}] $lowest $highest] [format "%.1f%%" $starting] \
+  [bar [expr {$starting >= $lowest && $starting < $highest}]]
 set final [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 row "utilization of this database" "" [format "%.1f%%" $final] info
 

@@ -20,16 +20,17 @@ foreach variable {CHECK_ODB CHECK_CONFIG} {
     exit 1
   }
 }
-set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+source $project_dir/scripts/flow_config.tcl
+if {[catch {
+  set settings [read_flow_config $::env(CHECK_CONFIG) $project_dir]
+  set core_plan [own_setting $settings $::env(CHECK_CONFIG) CORE_AREA]
+  set utilization_band [own_setting $settings $::env(CHECK_CONFIG) BGU_PLACED_UTILIZATION]
+} message]} {
+  fail $message
 }
-close $config
-foreach name {CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-  if {![dict exists $settings $name]} {
+foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {[llength $failures] == 0 && ![dict exists $settings $name]} {
     fail "configuration sets no $name"
   }
 }
@@ -54,16 +55,15 @@ proc microns {value} {
 }
 
 set core [$block getCoreArea]
-lassign [dict get $settings CORE_AREA] left bottom right top
+lassign $core_plan left bottom right top
 if {abs([microns [$core xMin]] - $left) > 1e-3 || abs([microns [$core yMin]] - $bottom) > 1e-3 ||
     abs([microns [$core xMax]] - $right) > 1e-3 || abs([microns [$core yMax]] - $top) > 1e-3} {
   fail "core area differs from CORE_AREA in the configuration"
 }
 
 # UTILIZATION
-# The outline is sized for 53% at synthesis. Scan flops, port buffers and
-# repair add 2 to 5 points by the end of placement, so the placed figure
-# (cells, taps and macros over the core) must lie between 50% and 60%.
+# The placed figure (cells, taps and macros over the core) must lie in the
+# configuration's band.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -78,8 +78,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-if {$utilization < 50.0 || $utilization > 60.0} {
-  fail [format "utilization %.1f%% is outside 50%% to 60%%" $utilization]
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.1f%% is outside %g%% to %g%%" $utilization $lowest $highest]
 }
 
 # MACROS

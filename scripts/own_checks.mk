@@ -7,7 +7,7 @@ SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_REPORT ?= $(subst /results/,/reports/,$(dir $(SCAN_ODB)))scan_chains.rpt
 SCAN_EDITS ?=
 XPROP_RTL ?= $(PROJECT_DIR)/rtl
-OWN_CHECKS_WORK := $(PROJECT_DIR)/build/ownsims
+OWN_CHECKS_WORK := $(PROJECT_DIR)/build/ownsims$(BUILD_SUFFIX)
 FAULTS := $(PROJECT_DIR)/tests/cases/faults
 
 .PHONY: check-scan-shift check-scan-shift-fail check-xprop check-xprop-fail

@@ -1,0 +1,9 @@
+include = ["signoff/bgu_compact.limits.toml", "signoff/bgu_common.toml"]
+
+# The flow's work folder, variant and final database; another run's folder,
+# the ECO variant or an earlier stage is named with -D work=..., -D
+# variant=eco or -D final=...
+[vars]
+work = "build/flow-compact"
+variant = "base"
+final = "6_final"
