@@ -276,7 +276,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid.
 Each net has 18 pin shapes on M9, one on every strap (counted in the
-database of run R13).
+database of run R17).
 
 =========  ======================  ==========  ==========
 layer      use                     width (um)  pitch (um)
@@ -302,11 +302,14 @@ static drop, VSS            3% per rail         0.78%             R17
 ==========================  ==================  ================  ====
 
 The workload is the bench run ``workload`` on the final netlist, at TT.
-Of the 61.9 mW, 9.4 mW are in the clock tree, 1.4 mW are leakage and
-38.8 mW are the macro power that the specification states. The drop
-analysis takes 2 mW for each moment macro and 3 mW for each coefficient
-macro. Drops of the levels add, so the drop of the top grid up to the M9
-pins must fit in the chip's budget beside the block's own.
+Of the 61.9 mW, 9.4 mW are in the clock tree and 1.4 mW are leakage.
+38.8 mW are in the nine macros: that is sign-off's ``macro_power_mw``,
+computed from the macros' typical Liberty views at the workload's activity,
+so it is an estimate. The specification states 2 mW for each moment macro
+and 3 mW for each coefficient macro (21 mW for the nine) for the IR
+analysis only, and the drop analysis takes those figures. Drops of the
+levels add, so the drop of the top grid up to the M9 pins must fit in the
+chip's budget beside the block's own.
 
 Threshold voltages
 ------------------
