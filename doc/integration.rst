@@ -311,6 +311,15 @@ analysis only, and the drop analysis takes those figures. Drops of the
 levels add, so the drop of the top grid up to the M9 pins must fit in the
 chip's budget beside the block's own.
 
+The drop figures assume that the top grid holds every M9 strap of both
+nets at the supply along its whole length: each pin shape is an ideal
+source. An integrator who connects the straps at fewer points, for example
+at a few bumps or at the strap ends only, will see a larger drop, and
+should analyse the block with those sources. The flow's own final report
+gives 5.45% on VDD for release 1.0 with the same sources, because it takes
+the timer's default activity (181 mW at SS) instead of the workload's; at
+61.9 mW the same analysis gives 1.17% at TT (run R22).
+
 Threshold voltages
 ------------------
 

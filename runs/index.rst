@@ -71,6 +71,23 @@ R14; its hold figure is the one failing path, and its hold buffers are the
 flow's alone (the ECO added none). R17 is release 1.0, given like R16,
 and signed off.
 
+CI
+--
+
+``.ci/run`` on a clean clone, with the package installation, timed by hand.
+The figures before R10 were not measured.
+
+==========  ==========  =================================================
+commit      minutes     machine
+==========  ==========  =================================================
+71e40a5     19.7        run R10, two other flows beside it
+a58bfe3     23.9        idle; reset release and SRAM model checks added
+664af00     24.9        an ECO round beside it for part of the time
+82a9448     20.8        beside R14's sign-off run
+6137e88     13.4        lowest priority, beside R17's routing
+0155bfc     10.2        idle
+==========  ==========  =================================================
+
 Records:
 
 * ``r01_first_synthesis.rst``: cell count at eight and six guide bins, and
