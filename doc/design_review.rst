@@ -8,7 +8,9 @@ specification and the test or run that covers it. A second set of cases came
 from a later reading of the plan (R1 to R6), and two from the first run to
 the clock tree (R7, R8), whose fixes changed the clock plan and were read
 again in the same way. The clock tree built by our own trunk (run R08) was
-read once more, with its run's figures (R9 to R12). The state column says what has been run. "Open" means
+read once more, with its run's figures (R9 to R12). The plan of the compact
+derivative (release 1.1, a die of at most 53,305 um2) was read in the same
+way against the budgets of release 1.0 (C1 to C5). The state column says what has been run. "Open" means
 the covering test or run does not exist or has not passed yet.
 
 .. list-table::
@@ -312,3 +314,64 @@ the covering test or run does not exist or has not passed yet.
      - Specification; ``make check-block``.
      - Plan corrected; the chains are in the scripts, tried on R11's
        placement (``runs/r11_fixed_synthesis.rst``).
+   * - C1
+     - Macros and halos keep their size, so 20% off the die is 31% off the
+       rows. At 272.16 x 194.4 um the cells with one-site padding fill
+       about 61% of the rows at global placement and 65% routed (42% and
+       44% in release 1.0), above the ``PLACE_DENSITY`` of 0.60.
+     - Serious
+     - The floorplan record gives the row density with and without the
+       padding for each outline, and the derivative sets its own density
+       (0.72, 7 points above the placer's own 65%).
+     - Floorplan record R18; runs R18 to R20.
+     - Answered. A placed at 64.9% of the placer's figure under 0.72 and
+       routed with no violation (R18). C, two steps smaller at 0.78,
+       stopped in global routing (R20). B without the padding routed worse
+       (R19).
+   * - C2
+     - ``check_block.tcl`` holds a starting utilization of 52.5 to 53.5%
+       and release 1.0's die, and the floorplan check 50 to 60% placed,
+       which no compact outline can pass.
+     - Serious
+     - The 53% start and the frozen outline belong to release 1.0. Each
+       configuration file states its own outline and bands, with no
+       default; a check given a file without them fails.
+     - ``make check-block`` and ``check-floorplan`` for each
+       configuration; ``make check-config-cross`` in CI.
+     - Passed. Each configuration's checks reject the other's database
+       (outline and starting utilization), and a file without its band or
+       outline fails (R21).
+   * - C3
+     - The checks and make files that both releases share change, and a
+       database checksum cannot show that they still hold release 1.0.
+     - Serious
+     - The checks and failure tests of 6137e88 and of the new commit are
+       run on release 1.0's databases, and a changed flow file is shown not
+       to move release 1.0's database.
+     - Run R21.
+     - Passed. The tables agree apart from run time, and the floorplan,
+       global and detailed placement DEFs equal R17's byte for byte (R21).
+   * - C4
+     - Global routing showed no overflow from R05 on while detailed
+       routing took 14 min to 3 h 12 min, and hold at FF reads 3.7 ps
+       optimistic on global-route parasitics, more than R17's margin.
+     - Serious
+     - Candidates are judged after global routing and after two
+       iterations of detailed routing (violations by kind and place,
+       against R13's 20,314 and 1,832), and the chosen one's hold is read
+       on sign-off's extraction before sign-off.
+     - Runs R18 to R20.
+     - Answered. A: 21,721 and 1,874 violations, routed in 14 min; B:
+       22,233 and 2,449; C stopped in global routing. A's ECO read hold at
+       -3.21 ps on sign-off's extraction and repaired it by 42 swaps
+       (R18).
+   * - C5
+     - The moment row stays on the north edge and the pair inputs still
+       cross it, so the moment read data (+4.09 ps setup at SS in R17) and
+       ``pair_tdata[41]`` (+1.79 ps hold at FF) keep their lengths while
+       the room under the row shrinks.
+     - Serious
+     - Both path groups are compared with R17's at every stage; the levers
+       are placement under the row, the tree and the threshold swaps.
+     - Runs R18 and R19.
+     - Answered. See the comparison in ``runs/r18_compact_signoff.rst``.
