@@ -374,4 +374,8 @@ the covering test or run does not exist or has not passed yet.
      - Both path groups are compared with R17's at every stage; the levers
        are placement under the row, the tree and the threshold swaps.
      - Runs R18 and R19.
-     - Answered. See the comparison in ``runs/r18_compact_signoff.rst``.
+     - Answered. On sign-off's extraction R18's moment read data sets up
+       by +13.5 ps at SS (R17 +4.09 ps) and ``pair_tdata[41]`` holds by
+       +32.0 ps at FF (R17 +1.79 ps); the block's worst paths are now
+       elsewhere (+5.80 ps setup, +5.06 ps hold). Global routing read
+       +0.47 ps and +11.4 ps for the two groups (R18, R19).

@@ -13,7 +13,9 @@ interface*, and the arithmetic, resets and clocking in *Assemblage-BGU
 specification*. Every measured figure below names the run it comes from.
 Run R17, ``make signoff`` from a clean checkout of release 1.0 (commit
 6137e88), gave ``SIGNOFF PASS``, and the hand-off views come from it (see
-`Sign-off`_).
+`Sign-off`_). Release 1.1 is a compact derivative of the same design on a
+die of 272.16 x 194.4 um, signed off in run R18 (see `Compact derivative`_).
+Everything before that section describes release 1.0.
 
 Pins
 ----
@@ -434,3 +436,66 @@ driver of the clock ports into every arc. The integrator's own drivers are
 timed at the top. Each corner is written in a session of its own, because
 with both corners loaded the fast view took the slow clock-to-output
 delays.
+
+Compact derivative
+------------------
+
+Release 1.1 (commit 4a5f442, configuration ``bgu_compact``) has release
+1.0's RTL, netlist, clocks, modes, port budgets, pin edges, layers and
+grid on a die of 272.16 x 194.4 um (52,908 um2, 79.4% of release 1.0),
+1.4:1, with the core 2.16 um inside every edge (267.84 x 190.08 um). It
+starts at 67.3% utilization by release 1.0's formula. ``make
+signoff-compact`` from a clean checkout gave ``SIGNOFF PASS`` in run R18,
+and ``make handoff-compact`` collects its views into
+``build/handoff-compact/`` in the same form, with ``bgu_compact`` in the
+manifest. The module and the views keep the name ``bgu``. The macros keep
+their plan: the coefficient macros at the west edge from x 2.16 to 83.83
+um, the moment row at the north edge from x 109.30 to 270.0 um.
+
+Pins follow the same rules as release 1.0's, with these spans:
+
+=====  ============================================  =====  ==================  ================
+edge   pins, in order                                layer  span (um)           spacing (um)
+=====  ============================================  =====  ==================  ================
+north  ``pair_tdata[0]`` to ``[31]``                 M7     x 158.8 to 166.8    0.256 or 0.320
+north  ``pair_tdata[32]`` to ``pair_tready``         M7     x 212.4 to 220.4    0.256 or 0.320
+west   ``pixel_tdata[0]`` to ``pixel_tready``        M6     y 43.2 to 67.2      0.704 or 0.768
+east   ``sliced_tdata[0]`` to ``sliced_tready``      M4     y 43.2 to 67.2      0.720 or 0.768
+south  ``scan_in[0]`` to ``scan_out[3]``             M5     x 91.8 to 112.2     2.880 or 2.928
+south  ``hclk`` to ``scan_out[7]`` (91 pins)         M5     x 119.1 to 168.4    0.528 or 0.576
+south  ``clk``, ``rst_n``, ``scan_en``,              M5     x 176.9 to 180.3    1.104 or 1.152
+       ``scan_mode``
+south  ``scan_in[4]`` to ``scan_out[6]``             M5     x 193.9 to 262.0    13.584 or 13.632
+=====  ============================================  =====  ==================  ================
+
+The supply pins are 16 vertical M9 straps for each net (18 in release
+1.0), 1.6 um wide from y 2.15 to 192.25 um at a 17.28 um pitch, ``VDD``
+from x 7.76 and ``VSS`` from x 5.36 um (left edges). The drop figures
+assume every strap held at the supply along its whole length, as for
+release 1.0.
+
+=============================  ========================  ========================
+figure                         release 1.0 (R17)         release 1.1 (R18)
+=============================  ========================  ========================
+die                            305.424 x 218.16 um       272.16 x 194.4 um
+setup, worst at SS             +4.09 ps (estimate)       +5.80 ps
+setup at TT, FF                +102.9, +142.9 ps         +88.2, +128.6 ps
+setup in ``shift``             +3.19 ns                  +3.18 ns
+hold at SS, FF                 +23.6, +1.79 ps           +22.8, +5.06 ps
+clk insertion at SS            290.2 / 319.1 / 355.9 ps  273.2 / 307.3 / 333.8 ps
+clk spread at SS, FF           65.7, 55.6 ps             60.6, 46.1 ps
+port registers from the mean   20.5 ps                   30.0 ps (bar 47.2 ps)
+worst slew at SS               317.3 ps                  299.8 ps
+power on the workload, TT      61.9 mW (estimate)        62.2 mW (estimate)
+static drop VDD, VSS           0.85%, 0.78% (estimate)   0.77%, 0.70% (estimate)
+SLVT share                     3.32%                     3.36%
+=============================  ========================  ========================
+
+In release 1.1 the worst setup path is in the splatter's weighting and the
+worst hold path is a scan path between two moment slice registers; the
+input path that held release 1.0's hold margin holds by 32 ps. Port
+budgets count from the mean clock arrival of the port registers, as in
+release 1.0. At SS the mean arrival at the port registers is 284.9 ps for
+``clk`` and 99.8 ps for ``hclk`` in release 1.1, against 296.3 ps and
+81.1 ps in release 1.0, so a top that takes either release must time it
+with that release's own Liberty view.

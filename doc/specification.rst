@@ -508,7 +508,13 @@ core at 53%                                 64,633.8
 The core height is rounded to 99 rows of 2.16 um (213.84 um), so that both
 macro rows have their pins on M4 tracks, and the width follows from the
 aspect ratio as 697 sites (301.104 um). The margin keeps the edge rails
-inside the die.
+inside the die. This outline is release 1.0's and never grows.
+
+The compact derivative (release 1.1) keeps everything in this section but
+the outline: a die of 272.16 x 194.4 um (core 267.84 x 190.08 um, 88 rows
+of 2.16 um and 620 steps of 0.432 um), which starts at 67.3% utilization
+by the same formula and is placed at a density of 0.72. Its derivation and
+row densities are in the floorplan record of run R18.
 
 The data flow sets the macro places:
 

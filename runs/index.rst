@@ -38,6 +38,11 @@ R14   d442f33  ECO routed  default        +9.9      0.0       +1.7 FF   2,598   
 R15   a664fea  ECO timing  default        +4.09     0.0       +0.24 FF  2,533         0         n/r  n/r      n/r
 R16   dada5a6  ECO routed  default        +4.09     0.0       -0.76 FF  2,533         0         0    100,851  34,543
 R17   6137e88  ECO routed  default        +4.09     0.0       +1.79 FF  2,533         0         0    100,851  34,543
+R18   4a5f442  ECO routed  default        +5.80     0.0       +5.06 FF  2,658         0         0    100,851  34,514
+R19   4a5f442  global rt.  default        -12.99    -0.038    +9.89 FF  3,270         0         n/r  100,851  34,402
+R20   4a5f442  global rt.  default        +0.04     0.0       n/r       3,372         cong.     n/r  100,851  34,476
+R21   4a5f442  placement   default        n/r       n/r       n/r       n/r           n/r       n/r  100,851  n/r
+R22   6137e88  IR only     default        n/r       n/r       n/r       n/r           n/r       n/r  n/r      n/r
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -70,6 +75,17 @@ R16 is ``make signoff`` from a clean checkout with that ECO, given like
 R14; its hold figure is the one failing path, and its hold buffers are the
 flow's alone (the ECO added none). R17 is release 1.0, given like R16,
 and signed off.
+R18 to R20 are the compact derivative (release 1.1) on the outlines of
+``r18_compact_floorplan.rst``: R18 is ``make signoff-compact`` from a clean
+checkout, given like R17 and signed off; R19 (no padding) and R20 (the
+smaller outline) are candidates run to global routing, with their figures
+on global-route parasitics (setup at SS, hold at FF). R19 was also routed
+for two iterations (2,449 violations after iteration 1). R20 stopped in
+the incremental global route after the repair with congestion, so its
+setup figure is the repair's and its hold was not read. R21 is release
+1.0 rebuilt through placement with the split configuration, which gave
+R17's databases byte for byte. R22 is an IR analysis on R17's routed
+database.
 
 CI
 --
@@ -129,5 +145,20 @@ Records:
   read it differently, and the block's Liberty compared with timing.
 * ``r17_release.rst``: release 1.0, ``make signoff`` from a clean
   checkout with ``SIGNOFF PASS``, and its hand-off.
-* ``signoff.csv``: the sign-off run's main figures, written by ``signoff run
-  --record`` on R17; the ``record`` check compares later runs with it.
+* ``r18_compact_floorplan.rst``: the compact derivative's outline, macros,
+  row density with and without padding, placement settings, pins and grid,
+  written before its first run, and the candidates.
+* ``r18_compact_signoff.rst``: release 1.1, ``make signoff-compact`` from a
+  clean checkout with ``SIGNOFF PASS``, against R17, with R17's two thin
+  path groups at each stage and the routing iterations.
+* ``r19_compact_b.rst``: the compact outline without the padding.
+* ``r20_compact_c.rst``: the outline two steps smaller, stopped in global
+  routing.
+* ``r21_release10_unmoved.rst``: release 1.0 rebuilt with the split
+  configuration, the checks of 6137e88 and 4a5f442 compared, and the cross
+  test.
+* ``r22_flow_ir_drop.rst``: why the flow's final report gives 5.45% drop
+  against sign-off's 0.85%.
+* ``signoff.csv``: the sign-off runs' main figures, written by ``signoff
+  run --record``: the ``bgu`` rows from R17, the ``bgu_compact`` rows from
+  R18; the ``record`` check compares later runs with them.

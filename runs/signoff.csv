@@ -17,3 +17,21 @@ bgu,setup_slack_ns,0.004087
 bgu,synth_cells,100842
 bgu,timed_endpoints,84769
 bgu,wire_length_um,619647
+bgu_compact,bench_cycles,31089
+bgu_compact,bench_flat_pair_clocks,5
+bgu_compact,bench_shortband_stall_cycles,15210
+bgu_compact,bench_slice_latency_cycles,14
+bgu_compact,bench_slice_pixel_clocks,1
+bgu_compact,cell_area_um2,15748.7
+bgu_compact,core_area_um2,50911
+bgu_compact,die_area_um2,52907.9
+bgu_compact,excepted_endpoints,34110
+bgu_compact,exceptions,15
+bgu_compact,hold_slack_ns,0.005058
+bgu_compact,max_delays_ns,10.943
+bgu_compact,period_ns,0.943
+bgu_compact,power_mw,62.1848
+bgu_compact,setup_slack_ns,0.005801
+bgu_compact,synth_cells,100842
+bgu_compact,timed_endpoints,84850
+bgu_compact,wire_length_um,603758

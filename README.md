@@ -17,7 +17,30 @@ The picture is the routed block of run R17 (release 1.0), drawn by
 purple, signal wires on M4 (green), M5 (orange), M6 (grey) and M7 (red),
 ports in yellow. The coefficient macros stand at the west edge, the moment
 macros in mirrored pairs at the north edge, and the slicer's output FIFO is
-the island near the east edge.
+the island near the east edge. Release 1.1's routed block (run R18) is
+drawn the same way in `doc/images/routed_compact.png`.
+
+The project builds two configurations of the one design: `bgu`, release
+1.0 at the outline frozen at RTL freeze, and `bgu_compact`, release 1.1, a
+derivative with the same RTL, netlist, clocks, modes, port budgets, pin
+edges and layers on a die 20.6% smaller. Both are signed off.
+
+## Release 1.1
+
+Release 1.1 is commit 4a5f442, configuration `bgu_compact`
+(`flow/config_compact.mk`, `signoff/bgu_compact.toml`). Run R18 is `make
+signoff-compact` from a clean checkout of it followed by `make
+handoff-compact HANDOFF_RUN=R18` (`runs/r18_compact_signoff.rst`). It gave
+`SIGNOFF PASS` for `bgu_compact` in both modes at SS, TT and FF, with 27
+checks passed and none pending, at a die of 272.16 x 194.4 um (52,908 um2
+against the goal of 53,305 um2), 1.4:1, 67.3% utilization at the start.
+The project's own checks passed on the same database: scan shift through
+every chain, the four-state reset check, the reset release check, the SRAM
+model check and `make check-block`. The outline was chosen from three
+candidates judged after global routing and two iterations of detailed
+routing (`runs/r18_compact_floorplan.rst`, R19, R20). Release 1.0's
+database is unmoved by the configuration split (R21). The commits after
+4a5f442 add only records, documents and the recorded figures.
 
 ## Release 1.0
 
@@ -38,36 +61,36 @@ timing is each run's timing.
 
 ## Targets and results
 
-Every figure is from run R17 on commit 6137e88 unless the row says
-otherwise.
+Release 1.0 figures are from run R17 on commit 6137e88 and release 1.1
+figures from run R18 on commit 4a5f442, unless the row says otherwise.
 
-| target | specification | result | from |
-|---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | signoff `slack` |
-| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | signoff `slack` |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | `make check-block` |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS, 19.0 ps at FF | signoff `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered, no capacitance miss | signoff `electrical` |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | bench run `flat`; signoff `gatesim` |
-| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | bench run `workload`; signoff `gatesim` |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | bench runs `workload` and `stress`; signoff `gatesim` |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | signoff `size`; `make check-block` |
-| outline | frozen at RTL freeze, die area at most 66,632 um2 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | flow/config.mk; signoff `goals`; `make check-block` |
-| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 (the tree in SLVT) | `make check-block` |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | signoff `routing`; `make check-block` |
-| router rules | no violation | 0 violations, 0 shorts, 0 opens | signoff `routing` |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir` |
-| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist, 100% of pins annotated) | signoff `power` |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes (nothing outside the classes that stock blocks break); LVS passes; antenna has nothing to judge on ASAP7 | signoff `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | signoff `mutants`; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | signoff |
-| netlist against RTL | pass | passes on the final netlist | signoff `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` (one corner a session, without input driving cells) and collected by `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff` |
-| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | `make check-scan-shift` |
-| control outputs after reset | never unknown | pass | `make check-xprop`, also in CI |
-| build time | the whole `make signoff` within about five hours | 1 h 47 min in all: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the ECO, views, sign-off run and own checks 48 min | run R17 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; figures recorded in `runs/signoff.csv` | `make signoff` |
+| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | from |
+|---|---|---|---|---|
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | signoff `slack` |
+| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | signoff `slack` |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | `make check-block` |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | signoff `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | signoff `electrical` |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | bench run `flat`; signoff `gatesim` |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | bench run `workload`; signoff `gatesim` |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | signoff `size`; `make check-block` |
+| outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
+| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | `make check-block` |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
+| router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | signoff `ir` |
+| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | signoff `power` |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | signoff `mutants`; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | signoff |
+| netlist against RTL | pass | passes on the final netlist | passes on its final netlist | signoff `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make handoff` |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | `make check-scan-shift` |
+| control outputs after reset | never unknown | pass | pass | `make check-xprop`, also in CI |
+| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | runs R17, R18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | `make signoff`, `make signoff-compact` |
 
 ## RTL freeze
 
@@ -98,6 +121,23 @@ Closed:
 * sign-off: `make signoff` from a clean checkout of release 1.0 (R17)
   gave `SIGNOFF PASS` in 1 h 47 min, and the own checks passed
   (`runs/r17_release.rst`);
+* release 1.1: `make signoff-compact` from a clean checkout of 4a5f442
+  (R18) gave `SIGNOFF PASS` for `bgu_compact` in 1 h 43 min at a die of
+  52,908 um2, and the own checks passed (`runs/r18_compact_signoff.rst`).
+  Its outline was chosen after the floorplan record and three candidates:
+  A (R18) closed; B, A without the cell padding, met setup by -12.99 ps at
+  global routing and left 31% more violations after two routing iterations
+  (R19); C, two steps smaller, stopped in global routing with congestion
+  (R20);
+* the two configurations side by side: each has its own flow and sign-off
+  configuration, build folders and make targets, each check takes its
+  outline and utilization bands from the configuration file itself, each
+  configuration's checks reject the other's database, and release 1.0
+  rebuilds its placement byte for byte with the split configuration
+  (`runs/r21_release10_unmoved.rst`);
+* the flow's final-report IR drop (5.45% for release 1.0) against
+  sign-off's 0.85%: the same supply sources, three times the current from
+  the default activity (`runs/r22_flow_ir_drop.rst`);
 * timing on the routed block: R17 meets setup, hold and slew at SS, TT and
   FF in both modes on sign-off's extraction;
 * routing and DRC after the ECO: the ECO repairs by threshold swaps, which
@@ -135,9 +175,14 @@ Closed:
 Open (`signoff/pending` is empty; each item below is written down with
 its reason):
 
-* the margins are thin: setup +4.09 ps at SS on the moment SRAMs' read
-  data (an estimate on their typical view) and hold +1.79 ps at FF on one
-  input path (`pair_tdata[41]`);
+* the margins are thin: in release 1.0 setup +4.09 ps at SS on the moment
+  SRAMs' read data (an estimate on their typical view) and hold +1.79 ps
+  at FF on one input path (`pair_tdata[41]`); in release 1.1 setup
+  +5.80 ps at SS and hold +5.06 ps at FF;
+* a die smaller than release 1.1's was tried once (C, 50,583 um2) and did
+  not route; no other smaller outline was tried;
+* the flow's own IR analysis at the workload's power gives 1.17% at TT
+  against sign-off's 0.85%; the rest of that gap is not explained (R22);
 * the ECO's buffer branch, for misses that no swap repairs, routes the
   changed nets against held wires, and the router does not check corner
   spacing against them (31 violations in R14). No run since R14 has needed
@@ -185,9 +230,9 @@ its reason):
 | `model/` | the bit-exact reference model, the case generator and the model's tests |
 | `tests/cases/` | test cases written by `model/cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration, synthesis script, floorplan, pin, power-grid and scan hooks |
+| `flow/` | ORFS configuration (`common.mk` shared, `config.mk` for release 1.0, `config_compact.mk` for release 1.1), synthesis script, floorplan, pin, power-grid, clock, scan and ECO hooks |
 | `scripts/` | the project's own checks: floorplan and scan targets, block targets, scan shift and four-state simulations |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration of each release (`bgu.toml`, `bgu_compact.toml`, sharing `bgu_common.toml`) and the specification's locked limits |
 | `doc/` | specification, interface, units, integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -206,20 +251,16 @@ carries.
 `.ci/run` installs pytest and calls it. It runs the model's tests, `signoff
 run signoff/bgu.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check, the reset release check and the SRAM model check,
-each with its failure test, beside the flow through global placement with
-its log check. On the globally placed database it
-then runs the floorplan and scan check (`scripts/check_floorplan.tcl`,
-also shown failing on two bad databases and a bad configuration), the
-block check's failure test and `signoff run --early`. CI took 19.7 minutes
-in run R10, measured while two other flows shared the machine. `.ci/run`
-on a clean clone of commit a58bfe3, with the reset release and SRAM model
-checks added and the package installation included, passed in 23.9
-minutes on an otherwise idle machine, on a clean clone of commit 664af00
-in 24.9 minutes, with an ECO round running beside it for part of the
-time, and on a clean clone of commit 82a9448 in 20.8 minutes, beside
-R14's sign-off run. On a clean clone of 6137e88 (release 1.0) it passed in
-13.4 minutes at the lowest priority beside R17's routing, and on a clean
-clone of 0155bfc in 10.2 minutes on an otherwise idle machine.
+each with its failure test, beside the flow through global placement of
+both configurations with its log check; the derivative places release
+1.0's synthesized netlist. On each globally placed database it then runs
+the floorplan and scan check (`scripts/check_floorplan.tcl`, also shown
+failing on two bad databases and a bad configuration), the cross test
+(`make check-config-cross`: the other configuration's checks must reject
+the database) and `signoff run --early`, and on release 1.0's the block
+check's failure test. On a clean clone of commit 64a5138 `.ci/run` passed
+in 13.0 minutes (781 s) on an otherwise idle machine; earlier times are in
+the runs table.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
@@ -232,4 +273,7 @@ run --record` on every check of the ECO database, and the own checks
 (`check-scan-shift`, `check-xprop`, `check-reset-release`,
 `check-sram-models`, `check-block`). `make handoff HANDOFF_RUN=...` then
 collects the hand-off views with a manifest, and refuses a sign-off run
-that failed.
+that failed. `make signoff-compact` and `make handoff-compact` do the same
+for release 1.1, in `build/flow-compact/`, `build/signoff/bgu_compact/` and
+`build/handoff-compact/`; `make signoff` and `make handoff` keep building
+release 1.0.
