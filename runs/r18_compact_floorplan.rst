@@ -25,6 +25,7 @@ name   die (um)             core (um)            die (um2)  of rel. 1.0  start u
 1.0    305.424 x 218.16     301.104 x 213.84     66,631     100%         53.2%
 A      272.16 x 194.4       267.84 x 190.08      52,908     79.4%        67.3%
 C      266.112 x 190.08     261.792 x 185.76     50,583     75.9%        70.4%
+D      269.136 x 192.24     264.816 x 187.92     51,739     77.6%        68.8%
 =====  ===================  ===================  =========  ===========  ===========
 
 The starting utilization is release 1.0's formula, (14,718.0 + 950.1 +
@@ -140,3 +141,13 @@ and spread) and after detailed-routing iterations 0 and 1 (violations by
 kind and place, against R13's 20,314 and 1,832), and R17's two thin path
 groups are compared path by path at each stage: the moment SRAMs' read data
 (setup +4.09 ps at SS) and the ``pair_*`` inputs (hold +1.79 ps at FF).
+
+Candidate D, added after R18 to R20
+-----------------------------------
+
+A closed and C stopped in global routing, so the step between them was
+added once R18 had signed off: D, one step under A, padded, at a density
+of 0.75 (its placer figure is expected near 68%, so again about 7 points
+above it), with bands of 68.3 to 69.3% at the start and 66 to 76% placed.
+Its row density was not counted before the run. D is judged as B and C
+were; A stays release 1.1 unless D closes in a full run of its own.

@@ -10,6 +10,13 @@ at the start, ``PLACE_DENSITY`` 0.72 with one-site padding. Candidates B
 the same stages. The commits after 4a5f442 change only records, documents
 and the recorded figures, so 4a5f442 is release 1.1.
 
+The candidates were not judged before this run started: R18 was started
+with them, on the outline expected to win, so that its stages could be
+judged beside theirs. Had B or C judged better, R18 would have been run
+again on that outline. Likewise A's hold on sign-off's extraction was read
+by the ECO stage of this run, after routing and before the sign-off step,
+not before the run began.
+
 Time: ``make final`` took 58 min with release 1.0's synthesis (1 min
 41 s): global placement 5 min 31 s, detailed placement 3 min 32 s, clock
 tree 6 min 48 s, global routing 9 min 47 s, detailed routing 15 min 25 s
