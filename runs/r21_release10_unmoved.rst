@@ -82,3 +82,11 @@ globally placed database, with copies of the configuration files:
     FAIL no_band.mk sets no BGU_PLACED_UTILIZATION
     FAIL band_in_include.mk takes BGU_PLACED_UTILIZATION from common_with_band.mk
     configuration      no_die.mk      no_die.mk sets no DIE_AREA      FAIL
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=R17`` at commit c540a1b, with ``build/flow`` and
+``build/signoff/bgu`` pointing at R17's folders, collected the same 17 files
+from the same sources with the same SHA-256 as R17's hand-off of 6137e88.
+Its manifest gained one line, ``config bgu``.
