@@ -45,29 +45,29 @@ R17 as they were. Scan shift through all eight chains, the four-state
 reset check, the reset release check in both orders, the SRAM model check
 and ``make check-block`` at SS and FF passed on the ECO database.
 
-=================================  ========================  ========================
-figure                             R17 (release 1.0)         R18 (release 1.1)
-=================================  ========================  ========================
-die                                305.424 x 218.16 um       272.16 x 194.4 um
-die area                           66,631 um2                52,908 um2 (79.4%)
-utilization, start / routed        53.2% / 53.3%             67.3% / 67.4%
-setup at SS (func)                 +4.09 ps                  +5.80 ps
-setup at TT / FF (func)            +102.9 / +142.9 ps        +88.2 / +128.6 ps
-setup in shift                     +3.19 ns                  +3.18 ns
-hold at SS / FF                    +23.6 / +1.79 ps          +22.8 / +5.06 ps
-clk insertion at SS                290.2 / 319.1 / 355.9 ps  273.2 / 307.3 / 333.8 ps
-clk spread at SS / FF              65.7 / 55.6 ps           60.6 / 46.1 ps
-clock-pin slew at TT               23.9 ps                   27.6 ps
-port registers from their mean     20.5 ps (SS)              30.0 ps (SS), bar 47.2
-worst slew at SS                   317.3 ps                  299.8 ps (bar 320)
-hold buffers, tree / GRT / ECO     1,906 / 627 / 0           1,978 / 680 / 0
-ECO threshold swaps                73                        54
-routed cells (check-block)         106,259                   106,068
-SLVT share                         3.32%                     3.36%
-wire length (sign-off)             619,647 um                603,758 um
-power on the workload, TT          61.9 mW                   62.2 mW
-static drop VDD / VSS              0.85% / 0.78%             0.77% / 0.70%
-=================================  ========================  ========================
+==============================  ========================  ========================
+figure                          R17 (release 1.0)         R18 (release 1.1)
+==============================  ========================  ========================
+die                             305.424 x 218.16 um       272.16 x 194.4 um
+die area                        66,631 um2                52,908 um2 (79.4%)
+utilization, start / routed     53.2% / 53.3%             67.3% / 67.4%
+setup at SS (func)              +4.09 ps                  +5.80 ps
+setup at TT / FF (func)         +102.9 / +142.9 ps        +88.2 / +128.6 ps
+setup in shift                  +3.19 ns                  +3.18 ns
+hold at SS / FF                 +23.6 / +1.79 ps          +22.8 / +5.06 ps
+clk insertion at SS             290.2 / 319.1 / 355.9 ps  273.2 / 307.3 / 333.8 ps
+clk spread at SS / FF           65.7 / 55.6 ps            60.6 / 46.1 ps
+clock-pin slew at TT            23.9 ps                   27.6 ps
+port registers from their mean  20.5 ps (SS)              30.0 ps (SS), bar 47.2
+worst slew at SS                317.3 ps                  299.8 ps (bar 320)
+hold buffers, tree / GRT / ECO  1,906 / 627 / 0           1,978 / 680 / 0
+ECO threshold swaps             73                        54
+routed cells (check-block)      106,259                   106,068
+SLVT share                      3.32%                     3.36%
+wire length (sign-off)          619,647 um                603,758 um
+power on the workload, TT       61.9 mW                   62.2 mW
+static drop VDD / VSS           0.85% / 0.78%             0.77% / 0.70%
+==============================  ========================  ========================
 
 Power and drop rest on the SRAMs' typical views and the stated macro
 power, and every slack through a macro rests on their typical timing view,
@@ -88,31 +88,46 @@ into ``u_splat.digit[9]_reg`` (+1.79 ps). At SS both runs' worst hold is
 The two thin path groups of R17
 -------------------------------
 
-Each database was timed in a session of its own at SS and at FF: on
-global-route parasitics with the flow's constraints of that stage, and on
-sign-off's extraction with the project's constraints read after it. The
+Each database was timed in a session of its own at SS and at FF: the
+clock-tree database on placement parasitics and the global-route database
+on global-route parasitics, each with the flow's constraints of that stage,
+and the routed database before and after the ECO on sign-off's extraction
+of it, with the project's constraints read after the parasitics. The
 sign-off reading reproduces R17's sign-off figures exactly (+4.09 ps,
-+1.79 ps, 290.2 / 319.1 / 355.9 ps).
++1.79 ps, 290.2 / 319.1 / 355.9 ps). Moment read data is setup at SS, the
+pair rows are hold at FF, and ``digit[9]`` is the path from
+``pair_tdata[41]`` to ``u_splat.digit[9]_reg``.
 
-=======================================  =========  =========  =========
-group and stage                          R17        R18 (A)    R19 (B)
-=======================================  =========  =========  =========
-moment read data, setup at SS, GRT       +1.80 ps   +0.47 ps   +0.09 ps
-moment read data, setup at SS, sign-off  +4.09 ps   +13.53 ps  n/r
-``pair_*`` hold at FF, GRT               +10.77 ps  +11.39 ps  +11.10 ps
-``pair_*`` hold at FF, sign-off          +1.79 ps   +11.17 ps  n/r
-``pair_tdata[41]`` to digit[9], GRT      +17.57 ps  +26.37 ps  +12.46 ps
-``pair_tdata[41]`` to digit[9], sign-off +1.79 ps   +31.99 ps  n/r
-=======================================  =========  =========  =========
+====================================  =========  =========  =========
+group and stage                       R17        R18 (A)    R19 (B)
+====================================  =========  =========  =========
+moment read data, clock tree          +0.02 ps   +2.24 ps   n/r
+moment read data, global routing      +1.80 ps   +0.47 ps   +0.09 ps
+moment read data, routed, before ECO  +12.16 ps  +13.55 ps  n/r
+moment read data, sign-off            +4.09 ps   +13.53 ps  n/r
+``pair_*`` worst, clock tree          +5.32 ps   +5.48 ps   n/r
+``pair_*`` worst, global routing      +10.77 ps  +11.39 ps  +11.10 ps
+``pair_*`` worst, routed, before ECO  -2.86 ps   +11.17 ps  n/r
+``pair_*`` worst, sign-off            +1.79 ps   +11.17 ps  n/r
+``digit[9]``, clock tree              +11.60 ps  +17.06 ps  n/r
+``digit[9]``, global routing          +17.57 ps  +26.37 ps  +12.46 ps
+``digit[9]``, routed, before ECO      -2.86 ps   +31.99 ps  n/r
+``digit[9]``, sign-off                +1.79 ps   +31.99 ps  n/r
+====================================  =========  =========  =========
 
-The moment read data was the thinnest group at global routing in A too,
-and it went from +0.47 ps there to +13.5 ps on sign-off's extraction after
-the ECO's swaps. The pair inputs hold by more in A: ``pair_tdata[41]`` to
-``digit[9]`` by 32 ps instead of 1.8 ps. A's tree is shorter (median leaf
-arrival 325 ps against 346 ps in the tree's balancing, insertion 20 ps
-less at SS), but the path itself was not taken apart, so which part of the
-gain comes from the tree and which from placement is not known. Neither
-group needed a change of placement under the moment row.
+The moment read data was the thinnest group up to global routing in A as
+in R17. Routed, both read about +12 to +14 ps on sign-off's extraction; in
+R17 the ECO then swapped 24 of the slices' read-data flip-flops to RVT to
+repair hold on their scan inputs, ``u_moments.u_slice0.macro_data[20]_reg``
+among them, whose read data then set up by +4.09 ps. In A it swapped 8,
+not the worst, and the group stayed at +13.5 ps. The pair inputs hold by more in A at every stage. In R17
+``digit[9]`` lost 20 ps between global routing and the routed database and
+needed a swap of the capturing flip-flop, while in A it gained 6 ps. A's
+tree is shorter (median leaf arrival 325 ps against 346 ps in the tree's
+balancing, insertion 17 to 22 ps less at SS at each stage), but the path
+itself was not taken apart, so which part of the gain comes from the tree
+and which from placement and routing is not known. Neither group needed a
+change of placement under the moment row.
 
 Hold on sign-off's extraction
 -----------------------------
@@ -130,19 +145,19 @@ The router's violations, by kind after iteration 0 from its log and by
 kind and place after iteration 1 from its report (sorted by the macros'
 boxes; a mouth is within 3 um of a moment channel's south end):
 
-==============================  ==========  ==========
-figure                          R17 (R13)   R18 (A)
-==============================  ==========  ==========
-after iteration 0               20,314      21,721
-of them M2 end-of-line keep-out 6,399       6,528
-after iteration 1               1,832       1,874
-beside the coefficient macros   72          182
-under the moment row's edge     90          140
-in the moment channels          218         170
-at the channel mouths           18          35
-after iteration 2               683         903
-final                           0           0
-==============================  ==========  ==========
+===============================  =========  =======
+figure                           R17 (R13)  R18 (A)
+===============================  =========  =======
+after iteration 0                20,314     21,721
+of them M2 end-of-line keep-out  6,399      6,528
+after iteration 1                1,832      1,874
+beside the coefficient macros    72         182
+under the moment row's edge      90         140
+in the moment channels           218        170
+at the channel mouths            18         35
+after iteration 2                683        903
+final                            0          0
+===============================  =========  =======
 
 The narrower gap between the coefficient macros and the moment row (25.5
 um against 58.6 um) holds more of the first violations, and the router

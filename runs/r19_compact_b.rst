@@ -18,24 +18,24 @@ every register and SRAM clock pin on those parasitics, so it reads higher
 than sign-off's extraction. The router's report after iteration 1 was
 sorted by place with the macros' boxes.
 
-==============================  ==========  ==========  ==========
-figure                          R17         A (R18)     B (R19)
-==============================  ==========  ==========  ==========
-global placer utilization       44.2%       64.9%       54.6%
-hold buffers, tree / GRT        1,906/627   1,978/680   2,115/1,155
-overflow after global routing   0           0           0
-M2 / M3 use, first route        35.1/29.9%  45.8/38.2%  39.2/35.0%
-setup WNS at SS, GRT            +0.04 ps    +0.47 ps    -12.99 ps
-setup TNS at SS, GRT            0           0           -0.038 ns
-hold at FF, GRT                 +9.62 ps    +9.23 ps    +9.89 ps
-moment read data, SS, GRT       +1.80 ps    +0.47 ps    +0.09 ps
-``pair_*`` hold at FF, GRT      +10.77 ps   +11.39 ps   +11.10 ps
-``pair_tdata[41]`` to digit[9]  +17.57 ps   +26.37 ps   +12.46 ps
-clk insertion at SS, GRT (ps)   324/349/379 305/335/357 314/344/374
-clk spread at SS / FF, GRT      54.4/50.7   52.4/41.6   60.3/49.5
-DRT violations, iteration 0     20,314      21,721      22,233
-DRT violations, iteration 1     1,832       1,874       2,449
-==============================  ==========  ==========  ==========
+==============================  ===========  ===========  ===========
+figure                          R17          A (R18)      B (R19)
+==============================  ===========  ===========  ===========
+global placer utilization       44.2%        64.9%        54.6%
+hold buffers, tree / GRT        1,906/627    1,978/680    2,115/1,155
+overflow after global routing   0            0            0
+M2 / M3 use, first route        35.1/29.9%   45.8/38.2%   39.2/35.0%
+setup WNS at SS, GRT            +0.04 ps     +0.47 ps     -12.99 ps
+setup TNS at SS, GRT            0            0            -0.038 ns
+hold at FF, GRT                 +9.62 ps     +9.23 ps     +9.89 ps
+moment read data, SS, GRT       +1.80 ps     +0.47 ps     +0.09 ps
+``pair_*`` hold at FF, GRT      +10.77 ps    +11.39 ps    +11.10 ps
+``pair_tdata[41]`` to digit[9]  +17.57 ps    +26.37 ps    +12.46 ps
+clk insertion at SS, GRT (ps)   324/349/379  305/335/357  314/344/374
+clk spread at SS / FF, GRT      54.4/50.7    52.4/41.6    60.3/49.5
+DRT violations, iteration 0     20,314       21,721       22,233
+DRT violations, iteration 1     1,832        1,874        2,449
+==============================  ===========  ===========  ===========
 
 The hold repair after global routing spent most of its 1,155 buffers on
 one endpoint, ``u_moments.u_slice0.macro_data[56]_reg/SI``, which was the

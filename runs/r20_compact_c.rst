@@ -23,15 +23,15 @@ ended with congestion:
 The router wrote no congestion report on the error, so the count and place
 of the overflowing edges are not known.
 
-==========================  ==========  ==========  ==========
-figure                      R17         A (R18)     C (R20)
-==========================  ==========  ==========  ==========
-global placer utilization   44.2%       64.9%       70.5%
-hold buffers after tree     1,906       1,978       2,338
-setup WNS before GRT repair -47.8 ps    -39.4 ps    -58.6 ps
-hold buffers after GRT      627         680         1,034
-global routing              0 overflow  0 overflow  GRT-0116
-==========================  ==========  ==========  ==========
+===========================  ==========  ==========  ========
+figure                       R17         A (R18)     C (R20)
+===========================  ==========  ==========  ========
+global placer utilization    44.2%       64.9%       70.5%
+hold buffers after tree      1,906       1,978       2,338
+setup WNS before GRT repair  -47.8 ps    -39.4 ps    -58.6 ps
+hold buffers after GRT       627         680         1,034
+global routing               0 overflow  0 overflow  GRT-0116
+===========================  ==========  ==========  ========
 
 Cause, as far as the logs show it: the rows are 70% full with the padding,
 7.5 points under the density target, the tree's hold repair already needed

@@ -36,11 +36,15 @@ checks passed and none pending, at a die of 272.16 x 194.4 um (52,908 um2
 against the goal of 53,305 um2), 1.4:1, 67.3% utilization at the start.
 The project's own checks passed on the same database: scan shift through
 every chain, the four-state reset check, the reset release check, the SRAM
-model check and `make check-block`. The outline was chosen from three
-candidates judged after global routing and two iterations of detailed
-routing (`runs/r18_compact_floorplan.rst`, R19, R20). Release 1.0's
-database is unmoved by the configuration split (R21). The commits after
-4a5f442 add only records, documents and the recorded figures.
+model check and `make check-block`. The outline and its settings were
+fixed in a floorplan record before the first compact run
+(`runs/r18_compact_floorplan.rst`). R18 started on the outline expected to
+win, and two other candidates ran beside it to global routing and two
+iterations of detailed routing (R19 without the padding, R20 two steps
+smaller); both judged worse. With the configuration split, release 1.0
+rebuilds its placement byte for byte and its checks print the same tables
+(R21). The commits after 4a5f442 add only records, documents and the
+recorded figures.
 
 ## Release 1.0
 
@@ -52,8 +56,10 @@ commits change, so every step read the files of 6137e88. It gave `SIGNOFF PASS` 
 modes at SS, TT and FF, with 27 checks passed and none pending. The
 project's own checks passed on the same database: scan shift through every
 chain, the four-state reset check, the reset release check, the SRAM model
-check and `make check-block`. The block is signed off. The commits after
-6137e88 add only R17's records, its picture and the documents that quote it.
+check and `make check-block`. The block is signed off. The commits from
+6137e88 to 3dedee3 add only R17's records, its picture and the documents
+that quote it; release 1.1's commits change the shared make files and
+checks, which R21 shows leave release 1.0 as it was.
 
 Figures that rest on the SRAMs' typical-only Liberty views (paths through
 a macro, power, IR drop) are estimates. The block is flat, so its flat
