@@ -327,7 +327,8 @@ the covering test or run does not exist or has not passed yet.
      - Answered. A placed at 64.9% of the placer's figure under 0.72 and
        routed with no violation (R18). C, two steps smaller at 0.78,
        stopped in global routing (R20). B without the padding routed worse
-       (R19).
+       (R19). D, one step under A at 0.75, passed global routing with
+       setup -1.36 ps and was not run in full (R23).
    * - C2
      - ``check_block.tcl`` holds a starting utilization of 52.5 to 53.5%
        and release 1.0's die, and the floorplan check 50 to 60% placed,
@@ -360,9 +361,10 @@ the covering test or run does not exist or has not passed yet.
        iterations of detailed routing (violations by kind and place,
        against R13's 20,314 and 1,832), and the chosen one's hold is read
        on sign-off's extraction before sign-off.
-     - Runs R18 to R20.
+     - Runs R18 to R20 and R23.
      - Answered. A: 21,721 and 1,874 violations, routed in 14 min; B:
-       22,233 and 2,449; C stopped in global routing. A's ECO read hold at
+       22,233 and 2,449; D: 21,671 and 2,114; C stopped in global
+       routing. A's ECO read hold at
        -3.21 ps on sign-off's extraction and repaired it by 42 swaps
        (R18).
    * - C5

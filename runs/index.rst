@@ -43,6 +43,7 @@ R19   4a5f442  global rt.  default        -12.99    -0.038    +9.89 FF  3,270   
 R20   4a5f442  global rt.  default        +0.04     0.0       n/r       3,372         cong.     n/r  100,851  34,476
 R21   4a5f442  placement   default        n/r       n/r       n/r       n/r           n/r       n/r  100,851  n/r
 R22   6137e88  IR only     default        n/r       n/r       n/r       n/r           n/r       n/r  n/r      n/r
+R23   4a5f442  global rt.  default        -1.36     -0.0023   +7.04 FF  3,359         0         n/r  100,851  34,466
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -85,7 +86,8 @@ the incremental global route after the repair with congestion, so its
 setup figure is the repair's and its hold was not read. R21 is release
 1.0 rebuilt through placement with the split configuration, which gave
 R17's databases byte for byte. R22 is an IR analysis on R17's routed
-database.
+database. R23 is candidate D, one step under R18's outline, given like R19
+(2,114 violations after routing iteration 1).
 
 CI
 --
@@ -154,6 +156,8 @@ Records:
 * ``r19_compact_b.rst``: the compact outline without the padding.
 * ``r20_compact_c.rst``: the outline two steps smaller, stopped in global
   routing.
+* ``r23_compact_d.rst``: the outline one step under release 1.1's, through
+  global routing and two routing iterations, not taken to a full run.
 * ``r21_release10_unmoved.rst``: release 1.0 rebuilt with the split
   configuration, the checks of 6137e88 and 4a5f442 compared, and the cross
   test.

@@ -149,5 +149,6 @@ A closed and C stopped in global routing, so the step between them was
 added once R18 had signed off: D, one step under A, padded, at a density
 of 0.75 (its placer figure is expected near 68%, so again about 7 points
 above it), with bands of 68.3 to 69.3% at the start and 66 to 76% placed.
-Its row density was not counted before the run. D is judged as B and C
-were; A stays release 1.1 unless D closes in a full run of its own.
+Its row density was not counted before the run (R23 gives it). D is
+judged as B and C were; A stays release 1.1 unless D closes in a full run
+of its own.

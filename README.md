@@ -41,7 +41,8 @@ fixed in a floorplan record before the first compact run
 (`runs/r18_compact_floorplan.rst`). R18 started on the outline expected to
 win, and two other candidates ran beside it to global routing and two
 iterations of detailed routing (R19 without the padding, R20 two steps
-smaller); both judged worse. With the configuration split, release 1.0
+smaller); both judged worse. A fourth, D, one step smaller (R23), was
+added after R18 and judged close to it, but not taken to a full run. With the configuration split, release 1.0
 rebuilds its placement byte for byte and its checks print the same tables
 (R21). The commits after 4a5f442 add only records, documents and the
 recorded figures.
@@ -185,8 +186,11 @@ its reason):
   SRAMs' read data (an estimate on their typical view) and hold +1.79 ps
   at FF on one input path (`pair_tdata[41]`); in release 1.1 setup
   +5.80 ps at SS and hold +5.06 ps at FF;
-* a die smaller than release 1.1's was tried once (C, 50,583 um2) and did
-  not route; no other smaller outline was tried;
+* a smaller die is not signed off: D (51,739 um2, one step under release
+  1.1) passed global routing with setup -1.36 ps at SS and left 2,114
+  violations after two routing iterations against A's 1,874, and needs a
+  full run of its own (R23); C (50,583 um2) stopped in global routing
+  (R20);
 * the flow's own IR analysis at the workload's power gives 1.17% at TT
   against sign-off's 0.85%; the rest of that gap is not explained (R22);
 * the ECO's buffer branch, for misses that no swap repairs, routes the
