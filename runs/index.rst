@@ -104,6 +104,8 @@ a58bfe3     23.9        idle; reset release and SRAM model checks added
 82a9448     20.8        beside R14's sign-off run
 6137e88     13.4        lowest priority, beside R17's routing
 0155bfc     10.2        idle
+64a5138     13.0        idle; both configurations through global placement
+d7b8b2c     11.2        idle; both configurations
 ==========  ==========  =================================================
 
 Records:
