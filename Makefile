@@ -49,7 +49,7 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 
 ci-checks: test-model function check-xprop check-xprop-fail check-reset-release check-reset-release-fail \
-  check-sram-models check-sram-models-fail ci-placed ci-placed-compact
+  check-sram-models check-sram-models-fail ci-placed ci-placed-compact range-function
 
 ci-placed: synth
 	$(MAKE) flow
@@ -297,3 +297,5 @@ handoff-compact:
 
 check-block-compact:
 	$(COMPACT) check-block
+
+include eco/range.mk

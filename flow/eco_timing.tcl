@@ -203,6 +203,26 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 
+# After a functional ECO (ECO_NEW_INSTS lists its cells), the cells of the
+# frozen start keep their size and place, so only the new cells are resized
+# and buffers go on nets. Threshold swaps above stay allowed.
+set new_cells [dict create]
+if {[info exists ::env(ECO_NEW_INSTS)]} {
+  set listing [open $::env(ECO_NEW_INSTS)]
+  foreach name [split [string trim [read $listing]] \n] {
+    dict set new_cells $name 1
+  }
+  close $listing
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  utl::info FLW 155 "ECO: $kept cells of the frozen start kept at their size"
+}
+
 # The scan controls are freed for the slew repair, as after global routing.
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
@@ -240,6 +260,12 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![dict exists $new_cells [$inst getName]] && [dict size $new_cells] > 0} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so that no routed cell moves.
 set locked {}
@@ -248,7 +274,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      || ([dict size $new_cells] > 0 && ![dict exists $new_cells $name])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -7,3 +7,5 @@ include = ["signoff/bgu.limits.toml", "signoff/bgu_common.toml"]
 work = "build/flow"
 variant = "base"
 final = "6_final"
+design = "design.json"
+synth = "build/flow/results/asap7/bgu/base/1_2_yosys.v"

@@ -1,7 +1,7 @@
-design = "design.json"
+design = "$design"
 
 [files]
-synth = "$work/results/asap7/bgu/base/1_2_yosys.v"
+synth = "$synth"
 odb = "$work/results/asap7/bgu/$variant/$final.odb"
 gds = "$work/results/asap7/bgu/$variant/6_final.gds"
 
@@ -28,7 +28,7 @@ workload = "test=workload"
 [[allow]]
 what = "constant_output"
 names = ["hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
-reason = "no register has a field in these bits, and the ID value 0x42475501 has them at 0, so they always read 0"
+reason = "no register has a field in these bits, and the ID register holds 0 in them, so they always read 0"
 
 [[allow]]
 what = "unread_input"

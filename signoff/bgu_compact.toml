@@ -7,3 +7,5 @@ include = ["signoff/bgu_compact.limits.toml", "signoff/bgu_common.toml"]
 work = "build/flow-compact"
 variant = "base"
 final = "6_final"
+design = "design.json"
+synth = "build/flow-compact/results/asap7/bgu/base/1_2_yosys.v"
