@@ -80,6 +80,15 @@ while {[gets $def line] >= 0} {
   if {[regexp {^\s*- (\S+)} $line -> name]} {
     set net_name $name
   } elseif {[regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} {
+    # A patch 1 nm thin can't be held as drawn (see hold_box), so it is
+    # widened by 1 nm toward its reference point, which lies in the net's
+    # own wire or via (15 such patches in R14's ECO database).
+    if {$dx2 - $dx1 == 1} {
+      if {$dx1 >= 0} {incr dx1 -1} else {incr dx2}
+    }
+    if {$dy2 - $dy1 == 1} {
+      if {$dy1 >= 0} {incr dy1 -1} else {incr dy2}
+    }
     dict lappend patches $net_name [list wire [dict get $layers $layer] \
       [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] $layer \
       [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
@@ -105,7 +114,8 @@ utl::info FLW 166 "ECO: $patch_count patches on [dict size $patches] nets read"
 # (run R12's ECO). Ports stay connected, since the router crashes reading a
 # port without a net. Their own wires are detached from them meanwhile,
 # because the router's write-back destroyed them (run R13's ECO). The
-# copies are then removed, and the pins and wires attached again.
+# copies are then removed, and the pins, wires and guides attached again,
+# so that a later ECO round can route a held net once more.
 proc wire_shapes {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -132,6 +142,33 @@ proc wire_shapes {wire} {
     }
   }
   return $shapes
+}
+
+# The router reads each special box as a wire segment and lengthens it by
+# half its width at both ends, in a direction of its own choosing when the
+# box has none. Copied as drawn, an M2 wire grew by 9 nm at each end, so the
+# router kept the 18 nm parallel spacing where the real corners needed 20 nm
+# (31 corner-spacing violations in run R14). Each rectangle is therefore held
+# with its direction and shortened by half its width at both ends. An odd
+# width is held as two boxes of the next even width, 1 nm apart, because the
+# router did not read a box of odd width as drawn.
+proc hold_box {swire layer x1 y1 x2 y2} {
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  set width [expr {min($dx, $dy) / 2 * 2}]
+  if {$width < 2} {
+    utl::error FLW 168 "ECO: [$layer getName] box ($x1 $y1) ($x2 $y2) too thin to hold"
+  }
+  set end [expr {$width / 2}]
+  foreach shift [lsort -unique [list 0 [expr {min($dx, $dy) - $width}]]] {
+    if {$dx >= $dy} {
+      odb::dbSBox_create $swire $layer [expr {$x1 + $end}] [expr {$y1 + $shift}] \
+        [expr {$x2 - $end}] [expr {$y1 + $shift + $width}] NONE $odb::dbSBox_HORIZONTAL
+    } else {
+      odb::dbSBox_create $swire $layer [expr {$x1 + $shift}] [expr {$y1 + $end}] \
+        [expr {$x1 + $shift + $width}] [expr {$y2 - $end}] NONE $odb::dbSBox_VERTICAL
+    }
+  }
 }
 
 # Threshold swaps change no net, so an ECO of swaps alone routes nothing and
@@ -184,11 +221,16 @@ if {[dict size $changed] == 0} {
       if {[lindex $shape 0] eq "via"} {
         odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
       } else {
-        odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+        hold_box $swire {*}[lrange $shape 1 5]
       }
     }
     incr held_shapes [llength $shapes]
     incr held_entries [$wire count]
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
     $net clearGuides
     set terms [$net getITerms]
     foreach term $terms {
@@ -196,7 +238,7 @@ if {[dict size $changed] == 0} {
     }
     $net setSpecial
     $wire detach
-    lappend held [list $net $terms $wire]
+    lappend held [list $net $terms $wire $guides]
   }
   utl::info FLW 160 "ECO: [llength $held] nets held with $held_shapes shapes, [dict size $changed] nets to route, $blocking of them over changed cells"
   if {[llength $missing] > 0} {
@@ -210,13 +252,19 @@ if {[dict size $changed] == 0} {
   set restored_entries 0
   set stray 0
   foreach entry $held {
-    lassign $entry net terms wire
+    lassign $entry net terms wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
     foreach term $terms {
       $term connect $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored_guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored_guide setIsConnectedToTerm $to_term
+      $restored_guide setIsJumper $jumper
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
