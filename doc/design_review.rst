@@ -10,7 +10,10 @@ the clock tree (R7, R8), whose fixes changed the clock plan and were read
 again in the same way. The clock tree built by our own trunk (run R08) was
 read once more, with its run's figures (R9 to R12). The plan of the compact
 derivative (release 1.1, a die of at most 53,305 um2) was read in the same
-way against the budgets of release 1.0 (C1 to C5). The state column says what has been run. "Open" means
+way against the budgets of release 1.0 (C1 to C5), and the plan of the
+output range added to release 1.0 as a functional ECO (release 1.2) against
+the project's RTL, constraints, ECO scripts and sign-off configuration (E1
+to E5). The state column says what has been run. "Open" means
 the covering test or run does not exist or has not passed yet.
 
 .. list-table::
@@ -381,3 +384,60 @@ the covering test or run does not exist or has not passed yet.
        +32.0 ps at FF (R17 +1.79 ps); the block's worst paths are now
        elsewhere (+5.80 ps setup, +5.06 ps hold). Global routing read
        +0.47 ps and +11.4 ps for the two groups (R18, R19).
+   * - E1
+     - The design description lists twelve bench runs, the most that
+       sign-off allows, and all must finish within 40 s; a thirteenth run
+       for the range cases fails ``design``.
+     - Serious
+     - The range cases go into the runs ``registers``, ``core_reset``,
+       ``fabric_reset`` and two random runs, and the total time is
+       measured.
+     - The patched bench in CI (``make range-function``) and the sign-off
+       run's ``design`` and ``bench``.
+     - Open until the sign-off run of release 1.2.
+   * - E2
+     - The apply stage and the output FIFO are clocked by clones of the
+       slicer's clock gate, which is closed when ``START`` captures the
+       configuration, so a captured copy on a nearby leaf keeps 0..1023
+       and ``equiv`` fails on twenty registers.
+     - Serious
+     - The captured range sits in the crossing block beside
+       ``cfg_lambda`` on the ungated clock, on the leaves of the other
+       captured registers with their balance pads. The added stage goes on
+       a clone of the slicer's gate within the clone step's caps.
+     - The range slice passes at gate level, ``equiv``, and the spread in
+       ``check-block``.
+     - ``equiv`` passes on the functional ECO's netlist (R26); the rest
+       open until the sign-off run.
+   * - E3
+     - The ECO router also rips up held nets with M1 or M2 shapes over a
+       new cell (R13: 292 routed for 134 changed), and the timing ECO
+       removes all filler, so goals set from the resynthesis alone fail
+       ``frozen``.
+     - Serious
+     - ``cells_added`` and ``nets_rerouted`` are derived from the scripts'
+       own counts in the plan record before the run; ``cells_moved`` is 0
+       with every cell of release 1.0 locked, resized ones too.
+     - The frozen check's figures against the goals.
+     - Goals in the plan record (R25); the frozen check counts no filler.
+       Open until the sign-off run.
+   * - E4
+     - Only the register's write check prevents ``LOW`` > ``HIGH``; the
+       captured copy can still hold it after a scan shift, and ``equiv``
+       compares such states. With 900..100 and a value of 500 one clamp
+       order gives 100, the other 900.
+     - Serious
+     - One order everywhere: raise to ``LOW``, then limit to ``HIGH``, so
+       ``LOW`` > ``HIGH`` gives ``HIGH``. The comparison registers of the
+       added stage are in the RTL patch under the ECO's names.
+     - ``equiv`` on the functional ECO's netlist before the timing ECO.
+     - Passed on R26's functional netlist.
+   * - E5
+     - A configuration must include the locked limits of its own name, so
+       an ECO configuration that includes ``bgu.limits.toml`` fails
+       ``lock``.
+     - Minor
+     - ``bgu_range.limits.toml`` is locked with the limits of ``bgu``, and
+       the configuration is named ``bgu_range``.
+     - ``signoff lock`` and the sign-off run's ``lock``.
+     - ``signoff lock`` passes.

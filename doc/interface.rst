@@ -158,3 +158,47 @@ pairs or pixels arriving outside their pass         not accepted (ready low)
 ==================================================  =============================================
 
 No handshake completes on a port while its domain is in reset.
+
+Release 1.2: output range
+-------------------------
+
+Release 1.2 adds one register and a programmable output range, and keeps
+everything above. Software tells the releases apart by ``ID``.
+
+=======  ==============  ======  =========================================================
+offset   name            access  fields
+=======  ==============  ======  =========================================================
+0x000    ``ID``          RO      0x42475502 (0x42475501 in releases 1.0 and 1.1)
+0x038    ``RANGE``       RW      [9:0] ``LOW``, [25:16] ``HIGH``; reset 0, 1023
+=======  ==============  ======  =========================================================
+
+In releases 1.0 and 1.1, 0x038 is unmapped and reads 0.
+
+A write to ``RANGE`` takes the wait state of a checked write, like ``GRID``,
+``CELL`` and ``FCELL``. It is refused with the ERROR response, changing
+nothing, while ``BUSY`` is high or when ``LOW`` > ``HIGH``. ``LOW`` = ``HIGH``
+is accepted. The register resets with the other configuration registers,
+one ``hclk`` cycle after the fabric reset.
+
+The core captures ``RANGE`` at ``START`` with the rest of the configuration.
+A core reset returns the captured copy to 0 and 1023 while ``RANGE`` keeps
+its value, so the frame after the next ``START`` uses ``RANGE`` again. Each
+channel of every sliced pixel, after the rounding and the clamp to 0..1023,
+becomes ``min(max(x, LOW), HIGH)`` with the frame's captured bounds, in that
+order. A captured copy with ``LOW`` > ``HIGH``, which only a scan shift can
+load, therefore gives ``HIGH``. With the reset values the sliced stream is
+release 1.0's.
+
+The range adds one stage to the slice pipeline, so the latency from pixel
+in to pixel out without backpressure is 15 cycles (14 in release 1.0, limit
+20). Throughput and every port are unchanged.
+
+==================================================  =============================================
+case                                                outcome
+==================================================  =============================================
+``RANGE`` write while busy                          refused with ERROR, register unchanged
+``RANGE`` write with ``LOW`` > ``HIGH``             refused with ERROR, register unchanged
+``RANGE`` write with ``LOW`` = ``HIGH``             accepted; every channel reads ``LOW``
+core reset after ``RANGE`` was set                  captured copy 0..1023 until the next ``START``
+fabric reset after ``RANGE`` was set                ``RANGE`` returns to 0 and 1023
+==================================================  =============================================

@@ -377,6 +377,25 @@ without backpressure, including after a stall. The pipeline depth from the
 input register to the output register is at most 14 cycles, so the count stays
 below the limit at full rate.
 
+Output range (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the ``RANGE`` register, whose fields and responses the
+interface specification gives under "Release 1.2: output range". The core
+captures it at ``START`` into ``bgu_cdc`` beside the other configuration
+fields, on the ungated clock, because the slicer's gate is closed then. A core reset returns the captured
+copy to 0 and 1023.
+
+Each channel, after the rounding and the clamp to 0..1023, is raised to
+``LOW`` and then limited to ``HIGH``: ``min(max(x, LOW), HIGH)``. The
+comparisons of the clamped value with both bounds, and of the bounds with
+each other, are registered with the value in ``bgu_slice_apply``
+(``below_range``, ``above_range``, ``clamped_delay``), and two selects after
+that register feed the FIFO. Comparing after the existing clamp in its own
+cycle would have added about 490 ps where 351 ps were left (run R25). The
+side-band delay line takes one more stage with it, so the pipeline is 15
+cycles deep and the bound of 20 still holds.
+
 Solver throughput and the smallest band
 ---------------------------------------
 

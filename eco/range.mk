@@ -126,3 +126,10 @@ RANGE_FUNCTION_OUT := $(PROJECT_DIR)/build/signoff/bgu_range-function
 range-function: range-source
 	cd $(RANGE_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run $(RANGE_SIGNOFF) -j 6 --only lock,design,bench,mutants --out $(RANGE_FUNCTION_OUT)
+
+# HAND-OFF
+.PHONY: range-handoff
+
+range-handoff:
+	$(MAKE) handoff HANDOFF_CONFIG=bgu_range HANDOFF_VARIANT=range HANDOFF_SIGNOFF=$(RANGE_SIGNOFF_OUT) \
+	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff-range

@@ -204,8 +204,8 @@ remove_fillers
 global_route -start_incremental
 
 # After a functional ECO (ECO_NEW_INSTS lists its cells), the cells of the
-# frozen start keep their size and place, so only the new cells are resized
-# and buffers go on nets. Threshold swaps above stay allowed.
+# frozen start keep their outline and place: the repair may give them
+# another threshold, and any other size it gives them is taken back below.
 set new_cells [dict create]
 if {[info exists ::env(ECO_NEW_INSTS)]} {
   set listing [open $::env(ECO_NEW_INSTS)]
@@ -213,14 +213,6 @@ if {[info exists ::env(ECO_NEW_INSTS)]} {
     dict set new_cells $name 1
   }
   close $listing
-  set kept 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-  utl::info FLW 155 "ECO: $kept cells of the frozen start kept at their size"
 }
 
 # The scan controls are freed for the slew repair, as after global routing.
@@ -260,10 +252,23 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && ![dict exists $new_cells [$inst getName]] && [dict size $new_cells] > 0} {
-    $inst setDoNotTouch 0
+if {[dict size $new_cells] > 0} {
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $new_cells $name]} {
+      continue
+    }
+    set was [lindex [dict get $before $name] 0]
+    regsub {_ASAP7_75t_(R|L|SL)$} $was {} was_stem
+    set now [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(R|L|SL)$} $now {} now_stem
+    if {$was_stem ne $now_stem} {
+      $inst swapMaster [[ord::get_db] findMaster $was_stem[string range $now [string length $now_stem] end]]
+      incr restored
+    }
   }
+  utl::info FLW 155 "ECO: $restored cells of the frozen start given back their size"
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized,

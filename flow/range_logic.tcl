@@ -847,7 +847,7 @@ foreach run $runs {
     stitch $flop $previous
     set previous $flop
   }
-  utl::info FLW 184 "range ECO: [llength $members] stage flops into chain $id after [[lindex $best 0] getName]"
+  utl::info FLW 184 "range ECO: [llength $members] stage flops into chain $id after [[lindex $best 0] getName], [expr {[lindex $best 1] / double($dbu)}] um away"
 }
 
 # CHAIN BALANCE

@@ -8,6 +8,7 @@ HANDOFF_RUN ?=
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff$(BUILD_SUFFIX)
+HANDOFF_CONFIG ?= $(CONFIG)
 
 # The folder is assembled beside HANDOFF_DIR and replaces it only when every
 # step has passed, so a failed run never leaves a hand-off that looks whole.
@@ -64,7 +65,7 @@ handoff:
 	  $(HANDOFF_STAGING)/signoff_report.json) || exit 1; \
 	{ \
 	  echo "design   bgu"; \
-	  echo "config   $(CONFIG)"; \
+	  echo "config   $(HANDOFF_CONFIG)"; \
 	  echo "run      $(HANDOFF_RUN)"; \
 	  echo "variant  $(HANDOFF_VARIANT)"; \
 	  echo "commit   $$commit ($$tree)"; \

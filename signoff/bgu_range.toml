@@ -11,9 +11,22 @@ design = "build/range/source/design.json"
 synth = "build/range/synth/results/asap7/bgu/base/1_2_yosys.v"
 
 # The start is release 1.0's final database (run R17's), which make rebuilds
-# from release 1.0's sources before the ECO.
+# from release 1.0's sources before the ECO. The check does not count filler
+# and decap cells, so the ones the ECO removes and puts back need no entry.
 [frozen]
 start = "$work/results/asap7/bgu/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler and decap cells, all named FILLER_ by the filler placement, are removed where the ECO places its cells and put back around them; no other cell of release 1.0 moves or goes"
+
+# GOALS OF THE ECO
+# Derived in the ECO plan record (R25) from the scripts' own counts.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"     # 665 functional cells and up to 135 buffers of the timing ECO
+max = 800
+
+[[goal]]
+figure = "nets_rerouted"   # 1,933 of the functional ECO and up to 670 of the timing ECO
+max = 2600
