@@ -8,4 +8,4 @@ work = "build/flow-compact"
 variant = "base"
 final = "6_final"
 design = "design.json"
-synth = "build/flow-compact/results/asap7/bgu/base/1_2_yosys.v"
+synth = "$work/results/asap7/bgu/base/1_2_yosys.v"
