@@ -93,23 +93,28 @@ range-timing:
 # From a clean checkout: release 1.0's database, the patched copy and its
 # synthesis, the functional ECO with its equivalence check, the timing ECO,
 # the views, the sign-off run and the project's own checks on the ECO
-# database, with the four-state and reset checks on the patched RTL.
+# database, with the four-state and reset checks on the patched RTL and
+# bench. Release 1.0's sources are frozen, so its final database is built
+# only where it is missing.
 RANGE_SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/bgu_range
 RANGE_OWN := SCAN_ODB=$(RANGE_RESULTS)/6_final.odb BLOCK_ODB=$(RANGE_RESULTS)/6_final.odb \
-  XPROP_RTL=$(RANGE_SOURCE)/rtl OWN_CHECKS_WORK=$(PROJECT_DIR)/build/ownsims-range \
+  XPROP_RTL=$(RANGE_SOURCE)/rtl XPROP_TB=$(RANGE_SOURCE)/tb OWN_CHECKS_WORK=$(PROJECT_DIR)/build/ownsims-range \
   BLOCK_WORK=$(PROJECT_DIR)/build/check-block-range
 
 .PHONY: range-signoff range-signoff-run range-own-checks
 
-range-signoff: final
+$(RANGE_START)/6_final.odb:
+	$(MAKE) final
 	$(MAKE) eco
+
+range-signoff: $(RANGE_START)/6_final.odb
 	$(MAKE) range-source
 	$(MAKE) range-synth
 	$(MAKE) range-logic
 	$(MAKE) range-equiv
 	$(MAKE) range-timing
 	$(MAKE) views VIEW_VARIANT=range
-	$(MAKE) -k range-signoff-run range-own-checks
+	$(MAKE) -k range-signoff-run range-own-checks range-image
 
 range-signoff-run:
 	signoff run $(RANGE_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) -D variant=range --out $(RANGE_SIGNOFF_OUT)
@@ -133,3 +138,19 @@ range-function: range-source
 range-handoff:
 	$(MAKE) handoff HANDOFF_CONFIG=bgu_range HANDOFF_VARIANT=range HANDOFF_SIGNOFF=$(RANGE_SIGNOFF_OUT) \
 	  HANDOFF_DIR=$(PROJECT_DIR)/build/handoff-range
+
+# Picture of the routed ECO database with the functional ECO's cells in red.
+.PHONY: range-image
+
+range-image:
+	printf '%s\n' 'read_db $(RANGE_RESULTS)/6_final.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set marks [open $(RANGE_RESULTS)/range_cells.txt w]' \
+	  'foreach name [split [string trim [read [open $(RANGE_LOGIC)/6_0_eco_insts.txt]]] \n] {' \
+	  '  set box [[$$block findInst $$name] getBBox]' \
+	  '  puts $$marks [list [expr {[$$box xMin] / 1000.0}] [expr {[$$box yMin] / 1000.0}] [expr {[$$box xMax] / 1000.0}] [expr {[$$box yMax] / 1000.0}]]' \
+	  '}' \
+	  'close $$marks' > $(RANGE_RESULTS)/range_cells.tcl
+	openroad -no_init -exit $(RANGE_RESULTS)/range_cells.tcl
+	IMAGE_DEF=$(RANGE_RESULTS)/6_final.def IMAGE_MARKS=$(RANGE_RESULTS)/range_cells.txt \
+	  IMAGE_FILE=$(FLOW_WORK)/routed_range.png klayout -zz -r $(PROJECT_DIR)/flow/image.py

@@ -62,6 +62,25 @@ for index in layout.layer_indexes():
     node.width = 3 if name.endswith(".PIN") else 1
     view.insert_layer(view.end_layers(), node)
 
+# With IMAGE_MARKS naming a file of boxes (x1 y1 x2 y2 in um, one a line),
+# the boxes are drawn in red over the layout, for example the cells an ECO
+# added.
+marks = os.environ.get("IMAGE_MARKS")
+if marks:
+    top = view.active_cellview().cell
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0))
+    with open(marks) as boxes:
+        for line in boxes:
+            x1, y1, x2, y2 = (float(value) for value in line.split())
+            top.shapes(mark_layer).insert(pya.DBox(x1, y1, x2, y2))
+    node = pya.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.fill_color = 0xe01010
+    node.frame_color = 0xe01010
+    node.dither_pattern = 0
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -18,7 +18,10 @@ mkdir -p "$work" || fail "cannot make $work"
 collect_sources "$XPROP_RTL"
 
 # SIMULATION
-iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb "$project/tb/reset_xcheck_tb.sv" "${sources[@]}" \
+# XPROP_TB names a patched copy of the bench folder, for a release whose
+# registers differ from release 1.0's.
+bench=${XPROP_TB:-$project/tb}
+iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb "$bench/reset_xcheck_tb.sv" "${sources[@]}" \
   "$project/tb/models/fakeram_256x128.v" "$project/tb/models/fakeram7_2048x39.v" "$cell_models" \
   > "$work/compile.log" 2>&1
 status=$?
