@@ -394,7 +394,9 @@ the covering test or run does not exist or has not passed yet.
        measured.
      - The patched bench in CI (``make range-function``) and the sign-off
        run's ``design`` and ``bench``.
-     - Open until the sign-off run of release 1.2.
+     - Passed. The twelve runs carry the range cases; in R27's sign-off
+       run they took 2.41 s of simulation together (R17: 2.43 s), and
+       ``design`` and ``bench`` passed.
    * - E2
      - The apply stage and the output FIFO are clocked by clones of the
        slicer's clock gate, which is closed when ``START`` captures the
@@ -407,8 +409,9 @@ the covering test or run does not exist or has not passed yet.
        a clone of the slicer's gate within the clone step's caps.
      - The range slice passes at gate level, ``equiv``, and the spread in
        ``check-block``.
-     - ``equiv`` passes on the functional ECO's netlist (R26); the rest
-       open until the sign-off run.
+     - Passed. ``equiv`` passes on the functional ECO's netlist and on the
+       final one, the range slice passes pass at gate level, and the clk
+       spread is 65.6 ps at SS (R27).
    * - E3
      - The ECO router also rips up held nets with M1 or M2 shapes over a
        new cell (R13: 292 routed for 134 changed), and the timing ECO
@@ -419,8 +422,9 @@ the covering test or run does not exist or has not passed yet.
        own counts in the plan record before the run; ``cells_moved`` is 0
        with every cell of release 1.0 locked, resized ones too.
      - The frozen check's figures against the goals.
-     - Goals in the plan record (R25); the frozen check counts no filler.
-       Open until the sign-off run.
+     - Passed. Goals in the plan record (R25); the frozen check counts no
+       filler. R27: 701 cells added (goal 800), none moved, 2,051 nets
+       routed again (goal 2,600).
    * - E4
      - Only the register's write check prevents ``LOW`` > ``HIGH``; the
        captured copy can still hold it after a scan shift, and ``equiv``
@@ -431,7 +435,10 @@ the covering test or run does not exist or has not passed yet.
        ``LOW`` > ``HIGH`` gives ``HIGH``. The comparison registers of the
        added stage are in the RTL patch under the ECO's names.
      - ``equiv`` on the functional ECO's netlist before the timing ECO.
-     - Passed on R26's functional netlist.
+     - Passed on the functional netlists of R26 and R27 and on R27's final
+       netlist. The bench cannot load ``LOW`` > ``HIGH`` into the captured
+       copy, so only ``equiv`` covers the order there (listed in the
+       README).
    * - E5
      - A configuration must include the locked limits of its own name, so
        an ECO configuration that includes ``bgu.limits.toml`` fails
@@ -440,4 +447,5 @@ the covering test or run does not exist or has not passed yet.
      - ``bgu_range.limits.toml`` is locked with the limits of ``bgu``, and
        the configuration is named ``bgu_range``.
      - ``signoff lock`` and the sign-off run's ``lock``.
-     - ``signoff lock`` passes.
+     - ``signoff lock`` passes in the project folder; the sign-off run's
+       ``lock`` had no locked copy to compare with in R27's clone.

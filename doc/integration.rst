@@ -15,7 +15,9 @@ Run R17, ``make signoff`` from a clean checkout of release 1.0 (commit
 6137e88), gave ``SIGNOFF PASS``, and the hand-off views come from it (see
 `Sign-off`_). Release 1.1 is a compact derivative of the same design on a
 die of 272.16 x 194.4 um, signed off in run R18 (see `Compact derivative`_).
-Everything before that section describes release 1.0.
+Release 1.2 adds a programmable output range to release 1.0 as a
+functional ECO on its routed database, signed off in run R27 (see
+`Release 1.2`_). Everything before those sections describes release 1.0.
 
 Pins
 ----
@@ -499,3 +501,48 @@ release 1.0. At SS the mean arrival at the port registers is 284.9 ps for
 ``clk`` and 99.8 ps for ``hclk`` in release 1.1, against 296.3 ps and
 81.1 ps in release 1.0, so a top that takes either release must time it
 with that release's own Liberty view.
+
+Release 1.2
+-----------
+
+Release 1.2 (configuration ``bgu_range``) is release 1.0 with the output
+range of the interface specification's "Release 1.2: output range", added
+as a functional ECO on release 1.0's routed database (run R17's) and
+repaired by the timing ECO, without running the flow again. ``make
+range-signoff`` from a clean checkout built and signed it off in run R27,
+and ``make range-handoff`` collects its views into ``build/handoff-range/``
+with ``bgu_range`` in the manifest. Its RTL is release 1.0's with the
+patches in ``eco/range/``, which make applies to a copy under
+``build/range/source``.
+
+For the integrator:
+
+* The LEF is unchanged: the outline, the pins and their order, the supply
+  straps and the obstructions are release 1.0's (the abstract of R27 equals
+  R17's byte for byte).
+* The netlist, the GDS, the SPEF and both Liberty views change. Every cell
+  of release 1.0 keeps its place; 701 cells are added and some change
+  threshold. The block's arcs on ``clk`` ports move by up to 7.5 ps, the
+  ``hclk`` outputs by up to 21 ps, and the setup of the AHB inputs grows by
+  up to 133 ps (``hwdata[9]``), which the new order check of ``RANGE``
+  reads; the AHB inputs still meet their 50% budget.
+* The slicer latency is 15 cycles (14 in release 1.0), within the 20 that
+  the downstream side-band delay line allows. Throughput, ports, clocks,
+  modes and port budgets are release 1.0's.
+* ``ID`` reads 0x42475502, and ``RANGE`` resets to 0 and 1023, so software
+  written for release 1.0 sees the same stream.
+
+=============================  ==========================  ==========================
+figure                         release 1.0 (R17)           release 1.2 (R27)
+=============================  ==========================  ==========================
+setup, worst at SS             +4.09 ps (estimate)         +4.19 ps (estimate)
+setup at TT, FF                +102.9, +142.9 ps           +102.5, +142.2 ps
+setup in ``shift``             +3.19 ns                    +3.19 ns
+hold at SS, FF                 +23.6, +1.79 ps             +23.9, +4.93 ps
+clk insertion at SS            290.2 / 319.1 / 355.9 ps    297.2 / 326.3 / 362.8 ps
+clk spread at SS, FF           65.7, 55.6 ps               65.6, 55.4 ps
+power on the workload, TT      61.9 mW (estimate)          62.1 mW (estimate)
+static drop VDD                0.85% (estimate)            0.85% (estimate)
+cells added, moved             n/a                         701, 0
+nets routed again              n/a                         2,051
+=============================  ==========================  ==========================

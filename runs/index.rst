@@ -44,6 +44,9 @@ R20   4a5f442  global rt.  default        +0.04     0.0       n/r       3,372   
 R21   4a5f442  placement   default        n/r       n/r       n/r       n/r           n/r       n/r  100,851  n/r
 R22   6137e88  IR only     default        n/r       n/r       n/r       n/r           n/r       n/r  n/r      n/r
 R23   4a5f442  global rt.  default        -1.36     -0.0023   +7.04 FF  3,359         0         n/r  100,851  34,466
+R24   a714dde  ECO routed  default        n/r       n/r       n/r       65 (ECO)      n/r       0    100,851  n/r
+R26   a4820fb  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
+R27   9d85cc8  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -88,6 +91,15 @@ setup figure is the repair's and its hold was not read. R21 is release
 R17's databases byte for byte. R22 is an IR analysis on R17's routed
 database. R23 is candidate D, one step under R18's outline, given like R19
 (2,114 violations after routing iteration 1).
+R24 is R14's ECO rebuilt from R16's base database and routed again with
+the held wires copied as they are and as fixed; its DRC column is the
+router's own check after the fix (31 before). R25 is the plan of release
+1.2's ECO (no run of its own). R26 and R27 are release 1.2, the output
+range added by a functional ECO on R17's final database and repaired by the
+timing ECO: R26 in the working folder, R27 ``make range-signoff`` from a
+clean checkout; their figures are the sign-off run's, their cells the
+patched synthesis, and their hold buffers the flow's of release 1.0 plus
+the timing ECO's. R28 checks that releases 1.0 and 1.1 did not move.
 
 CI
 --
@@ -168,3 +180,14 @@ Records:
 * ``signoff.csv``: the sign-off runs' main figures, written by ``signoff
   run --record``: the ``bgu`` rows from R17, the ``bgu_compact`` rows from
   R18; the ``record`` check compares later runs with them.
+* ``r24_eco_route_spacing.rst``: the corner-spacing violations of ECO
+  routing against held wires, their cause (the router reads a special box
+  as a wire segment and lengthens it) and the fix, on R14's case.
+* ``r25_range_eco_plan.rst``: the plan of release 1.2's ECO, the choice of
+  an added stage for the output range, places, clocks, chains and goals.
+* ``r26_range_eco_trial.rst``: release 1.2's ECO run once in the working
+  folder, with the faults it found.
+* ``r27_range_signoff.rst``: release 1.2 built and signed off from a clean
+  checkout.
+* ``r28_releases_unmoved.rst``: releases 1.0 and 1.1 after release 1.2's
+  changes.

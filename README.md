@@ -18,12 +18,46 @@ purple, signal wires on M4 (green), M5 (orange), M6 (grey) and M7 (red),
 ports in yellow. The coefficient macros stand at the west edge, the moment
 macros in mirrored pairs at the north edge, and the slicer's output FIFO is
 the island near the east edge. Release 1.1's routed block (run R18) is
-drawn the same way in `doc/images/routed_compact.png`.
+drawn the same way in `doc/images/routed_compact.png`, and release 1.2's
+(run R27), with the cells of its ECO in red, in
+`doc/images/routed_range.png`.
 
-The project builds two configurations of the one design: `bgu`, release
-1.0 at the outline frozen at RTL freeze, and `bgu_compact`, release 1.1, a
+The project builds three configurations of the one design: `bgu`, release
+1.0 at the outline frozen at RTL freeze; `bgu_compact`, release 1.1, a
 derivative with the same RTL, netlist, clocks, modes, port budgets, pin
-edges and layers on a die 20.6% smaller. Both are signed off.
+edges and layers on a die 20.6% smaller; and `bgu_range`, release 1.2,
+release 1.0 with a programmable output range (register `RANGE`) added by a
+functional ECO on its routed database. All three are signed off.
+
+## Release 1.2
+
+Release 1.2 is commit 9d85cc8, configuration `bgu_range`
+(`signoff/bgu_range.toml`, patches in `eco/range/`, make targets in
+`eco/range.mk`). It adds the `RANGE` register at 0x038, captured at
+`START`, and limits every sliced channel to `min(max(x, LOW), HIGH)`
+after release 1.0's clamp; `ID` reads 0x42475502. Release 1.0's RTL,
+bench, constraints and flow scripts are unchanged: the RTL, model and
+bench changes are patches that make applies to a copy under `build/`, and
+the ECO is a script (`flow/range_logic.tcl`) on release 1.0's final
+database, followed by the project's timing ECO. The output range adds a
+stage with registered comparisons, so the slicer latency is 15 cycles
+(limit 20), because comparing inside the existing stage would have needed
+about 490 ps where 351 ps were left (`runs/r25_range_eco_plan.rst`).
+
+Run R27 is `make range-signoff` in a clean clone (`runs/r27_range_signoff.rst`)
+followed by `make range-handoff HANDOFF_RUN=R27`. It gave
+`SIGNOFF PASS` for `bgu_range` in both modes at SS, TT and FF, 28 checks
+passed and none pending, with the frozen check against release 1.0's final
+database (ports, pins, pin order, outline and placement kept; 701 cells
+added, none moved, 2,051 nets routed again, all within the goals of the ECO
+plan) and `equiv` against the patched RTL's synthesis. The project's own
+checks passed on the same database: scan shift through every chain with
+the new lengths, the four-state reset check and the reset release check on
+the patched RTL, the SRAM model check and `make check-block`. The clone had
+built release 1.0 at an earlier commit, and its final database equals
+R17's byte for byte; the release 1.2 steps ran in one `make range-signoff`
+at 9d85cc8 in 53 minutes. Releases 1.0 and 1.1 do not move
+(`runs/r28_releases_unmoved.rst`).
 
 ## Release 1.1
 
@@ -68,36 +102,37 @@ timing is each run's timing.
 
 ## Targets and results
 
-Release 1.0 figures are from run R17 on commit 6137e88 and release 1.1
-figures from run R18 on commit 4a5f442, unless the row says otherwise.
+Release 1.0 figures are from run R17 on commit 6137e88, release 1.1
+figures from run R18 on commit 4a5f442 and release 1.2 figures from run
+R27 on commit 9d85cc8, unless the row says otherwise.
 
-| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | from |
-|---|---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | signoff `slack` |
-| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | signoff `slack` |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | `make check-block` |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | signoff `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | signoff `electrical` |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | bench run `flat`; signoff `gatesim` |
-| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | bench run `workload`; signoff `gatesim` |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | signoff `size`; `make check-block` |
-| outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
-| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | `make check-block` |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
-| router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | signoff `ir` |
-| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | signoff `power` |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | signoff `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | signoff `mutants`; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | signoff |
-| netlist against RTL | pass | passes on the final netlist | passes on its final netlist | signoff `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make handoff` |
-| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | `make check-scan-shift` |
-| control outputs after reset | never unknown | pass | pass | `make check-xprop`, also in CI |
-| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | runs R17, R18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | `make signoff`, `make signoff-compact` |
+| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R27) | from |
+|---|---|---|---|---|---|
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.5 ps at TT, +142.2 ps at FF; +3.19 ns in `shift`; the new logic's worst +23.6 ps (stage to FIFO head, timed on sign-off's extraction by the R27 record's script) | signoff `slack` |
+| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +4.93 ps at FF (solver into a coefficient SRAM, an estimate), +23.9 ps at SS, in both modes; the ECO added 3 hold buffers and 50 threshold swaps | signoff `slack` |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | 297.2 / 326.3 / 362.8 ps at SS, spread 65.6 ps at SS and 55.4 ps at FF | `make check-block` |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | worst clock pin 56.5 ps at TT (a stage flop); port registers within 20.6 ps of their mean at SS | signoff `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | worst slew 317.3 ps at SS; every port buffered | signoff `electrical` |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | the same on its final netlist | bench run `flat`; signoff `gatesim` |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | the same on its final netlist | bench run `workload`; signoff `gatesim` |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | 101,298 cells synthesized from the patched RTL, 106,960 placed | signoff `size`; `make check-block` |
+| outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | release 1.0's, kept by the frozen check | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
+| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.34%, 3,577 of 106,960 | `make check-block` |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
+| router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | 0.85% on VDD (estimate) | signoff `ir` |
+| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | 62.1 mW at TT (estimate) | signoff `power` |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | the same | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | 99.8% of lines, 98.8% of branches on the patched RTL and bench | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | 27 of 30, 20 of 20 on the patched RTL and bench | signoff `mutants`; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | all pass on its final netlist, `equiv` against the patched RTL's synthesis | signoff |
+| netlist against RTL | pass | passes on the final netlist | passes on its final netlist | passes against the patched RTL | signoff `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R27`; the LEF equals release 1.0's | `make handoff` |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | 8 chains, 16,266 flops, all pass | `make check-scan-shift` |
+| control outputs after reset | never unknown | pass | pass | pass, on the patched RTL and bench | `make check-xprop`, also in CI |
+| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | runs R17, R18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks passed, `frozen` and its goals among them; `bgu_range` rows of `runs/signoff.csv` | `make signoff`, `make signoff-compact` |
 
 ## RTL freeze
 
@@ -128,6 +163,17 @@ Closed:
 * sign-off: `make signoff` from a clean checkout of release 1.0 (R17)
   gave `SIGNOFF PASS` in 1 h 47 min, and the own checks passed
   (`runs/r17_release.rst`);
+* release 1.2: `make range-signoff` (R27) gave `SIGNOFF PASS` for
+  `bgu_range` with the frozen check and its goals, and the own checks
+  passed (`runs/r27_range_signoff.rst`). The ECO plan came first
+  (`runs/r25_range_eco_plan.rst`), a first full pass found the faults fixed
+  before R27 (`runs/r26_range_eco_trial.rst`), and releases 1.0 and 1.1
+  are shown unmoved (`runs/r28_releases_unmoved.rst`);
+* ECO routing against held wires: the 31 corner-spacing violations of R14
+  came from the way held wires were copied (the router lengthens a special
+  box as a wire segment); each is now held shortened by half its width,
+  which routed R14's case with none (`runs/r24_eco_route_spacing.rst`),
+  and held nets keep their route guides for a second ECO round;
 * release 1.1: `make signoff-compact` from a clean checkout of 4a5f442
   (R18) gave `SIGNOFF PASS` for `bgu_compact` in 1 h 43 min at a die of
   52,908 um2, and the own checks passed (`runs/r18_compact_signoff.rst`).
@@ -150,7 +196,8 @@ Closed:
 * routing and DRC after the ECO: the ECO repairs by threshold swaps, which
   change no wire, so the router's clean result stands (R16 and R17);
   R14's buffer ECO had left 31 corner-spacing violations against held
-  wires (`runs/r16_clean_signoff.rst`);
+  wires, whose cause is fixed (R24), and release 1.2's ECO routed 2,073
+  and then 200 nets against held wires with none (R27);
 * the clock tree at its causes: our own trunk (R08, spread from 292.8 to
   95.7 ps against the stock builder), and in R12 the clock nets that were
   routed on M2 and M3, the dummy loads that held leaf buffers away from
@@ -185,7 +232,9 @@ its reason):
 * the margins are thin: in release 1.0 setup +4.09 ps at SS on the moment
   SRAMs' read data (an estimate on their typical view) and hold +1.79 ps
   at FF on one input path (`pair_tdata[41]`); in release 1.1 setup
-  +5.80 ps at SS and hold +5.06 ps at FF;
+  +5.80 ps at SS and hold +5.06 ps at FF; in release 1.2 setup +4.19 ps
+  and hold +4.93 ps at FF, and +5.40 ps of hold at FF on a scan input of
+  the new stage;
 * a smaller die is not signed off: D (51,739 um2, one step under release
   1.1) passed global routing with setup -1.36 ps at SS and left 2,114
   violations after two routing iterations against A's 1,874, and needs a
@@ -193,10 +242,19 @@ its reason):
   (R20);
 * the flow's own IR analysis at the workload's power gives 1.17% at TT
   against sign-off's 0.85%; the rest of that gap is not explained (R22);
-* the ECO's buffer branch, for misses that no swap repairs, routes the
-  changed nets against held wires, and the router does not check corner
-  spacing against them (31 violations in R14). No run since R14 has needed
-  it;
+* release 1.2's clock-pin slew: the added stage's 40 flops hang on one
+  BUFx8 below their gate clone, which gives 56.5 ps at TT against the bar
+  of 60 (R17: 23.9 ps). Splitting that level into four buffers would
+  restore the margin; R27 passes without it;
+* release 1.2's bench cannot see two of its faults at the ports: a captured
+  range that a core reset does not return to 0..1023 (every `START`
+  captures it again) and the other clamp order (only a scan shift can load
+  `LOW` > `HIGH` into the captured copy). `equiv` proves both against the
+  patched RTL, and the mutant of the captured `HIGH`'s reset value
+  (`bgu_cdc.sv:139`) survives its draws;
+* the stage's scan runs start up to 140 um from their chain's flop in three
+  of the seven chains; stitching them only into the chains near the stage
+  needed 91 flop moves and 182 more changed nets, so it was not taken (R26);
 * the cell count is twice the plan's first estimate
   (`runs/r01_first_synthesis.rst`);
 * three mutants of the default draw cannot be seen at the ports: the
@@ -240,9 +298,10 @@ its reason):
 | `model/` | the bit-exact reference model, the case generator and the model's tests |
 | `tests/cases/` | test cases written by `model/cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration (`common.mk` shared, `config.mk` for release 1.0, `config_compact.mk` for release 1.1), synthesis script, floorplan, pin, power-grid, clock, scan and ECO hooks |
+| `flow/` | ORFS configuration (`common.mk` shared, `config.mk` for release 1.0, `config_compact.mk` for release 1.1), synthesis script, floorplan, pin, power-grid, clock, scan and ECO hooks, and release 1.2's functional ECO (`range_logic.tcl`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, block targets, scan shift and four-state simulations |
-| `signoff/` | sign-off configuration of each release (`bgu.toml`, `bgu_compact.toml`, sharing `bgu_common.toml`) and the specification's locked limits |
+| `signoff/` | sign-off configuration of each release (`bgu.toml`, `bgu_compact.toml`, `bgu_range.toml`, sharing `bgu_common.toml`) and the specification's locked limits |
+| `eco/` | release 1.2's patches to the RTL, model, bench and reset check (`eco/range/`) and its make targets (`eco/range.mk`) |
 | `doc/` | specification, interface, units, integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
 
@@ -263,7 +322,10 @@ run signoff/bgu.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check, the reset release check and the SRAM model check,
 each with its failure test, beside the flow through global placement of
 both configurations with its log check; the derivative places release
-1.0's synthesized netlist. On each globally placed database it then runs
+1.0's synthesized netlist. For release 1.2 it applies the patches in
+`eco/range/` to a copy (a patch that does not apply stops it) and runs the
+copy's model tests and `signoff run signoff/bgu_range.toml --only
+lock,design,bench,mutants` (`make range-function`). On each globally placed database it then runs
 the floorplan and scan check (`scripts/check_floorplan.tcl`, also shown
 failing on two bad databases and a bad configuration), the cross test
 (`make check-config-cross`: the other configuration's checks must reject
@@ -286,4 +348,11 @@ collects the hand-off views with a manifest, and refuses a sign-off run
 that failed. `make signoff-compact` and `make handoff-compact` do the same
 for release 1.1, in `build/flow-compact/`, `build/signoff/bgu_compact/` and
 `build/handoff-compact/`; `make signoff` and `make handoff` keep building
-release 1.0.
+release 1.0. `make range-signoff` builds release 1.2: release 1.0's final
+database where it is missing, the patched copy and its synthesis
+(`range-source`, `range-synth`), the functional ECO with its routing
+(`range-logic`), the equivalence check on its netlist (`range-equiv`),
+sign-off's extraction and the timing ECO (`range-timing`), the views, the
+sign-off run of `bgu_range` with `--record`, the own checks on the patched
+RTL and bench, and the picture; `make range-handoff HANDOFF_RUN=...`
+collects its views into `build/handoff-range/`.
