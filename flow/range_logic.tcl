@@ -531,7 +531,8 @@ foreach field {low high} {
 # release 1.0's clamp, and registered with the clamped value. The selects
 # after the register feed the output FIFO, and the FIFO's side band takes one
 # more delay stage. The stage's 40 flops hang on a new clone of the slicer's
-# clock gate with the same two buffer levels below it as the sum registers.
+# clock gate with the same two buffer levels below it as the sum registers,
+# the second level split by place below.
 set prefix range_bounds
 for {set k 0} {$k < 10} {incr k} {
   set bound_low_n($k) [dict get $captured_qn low,$k]
@@ -742,17 +743,50 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
-# The stage's gate clone and buffers stand at the centre of its flops.
-set x 0
-set y 0
-foreach flop $stage_flops {
-  lassign [dict get $places [$flop getName]] px py
-  incr x $px
-  incr y $py
+# The stage's leaf buffer is copied, so that each copy drives about ten of
+# the flops, taken in order of x, as the leaves below the other gate clones
+# do; one buffer for all 40 gave a 56.5 ps clock slew at TT (run R27). The
+# gate clone and the first buffer stand at the centre of all the flops,
+# and each leaf buffer at the centre of its own.
+proc centre_of_places {insts places} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [dict get $places [$inst getName]] px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-foreach inst $stage_clock_cells {
-  dict set places [$inst getName] [list [expr {$x / [llength $stage_flops]}] [expr {$y / [llength $stage_flops]}]]
+
+set leaf_buffer [lindex $stage_clock_cells end]
+set leaf_input [[$leaf_buffer findITerm A] getNet]
+set keyed [lmap flop $stage_flops {list [lindex [dict get $places [$flop getName]] 0] $flop}]
+set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set groups [expr {([llength $ordered] + 9) / 10}]
+set group_size [expr {([llength $ordered] + $groups - 1) / $groups}]
+foreach inst [lrange $stage_clock_cells 0 end-1] {
+  dict set places [$inst getName] [centre_of_places $stage_flops $places]
 }
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $ordered [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  if {$group == 0} {
+    set buffer $leaf_buffer
+  } else {
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "range_stage_clock_[incr ::cell_count]"]
+    lappend ::new_insts $buffer
+    lappend stage_clock_cells $buffer
+    connect [$buffer findITerm A] $leaf_input
+    set leaf_net [new_net range_stage_clock]
+    $leaf_net setSigType CLOCK
+    connect [$buffer findITerm Y] $leaf_net
+    foreach flop $members {
+      connect [$flop findITerm CLK] $leaf_net
+    }
+  }
+  dict set places [$buffer getName] [centre_of_places $members $places]
+}
+
 foreach inst $::new_insts {
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation $x $y
