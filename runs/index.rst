@@ -118,6 +118,7 @@ a58bfe3     23.9        idle; reset release and SRAM model checks added
 0155bfc     10.2        idle
 64a5138     13.0        idle; both configurations through global placement
 d7b8b2c     11.2        idle; both configurations
+9d85cc8     10.3        beside other runs; release 1.2's bench added
 ==========  ==========  =================================================
 
 Records:

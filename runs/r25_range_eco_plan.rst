@@ -19,15 +19,15 @@ synthesis script. The flat netlist keeps no unit in the names of its gates,
 so the changed units were also mapped alone, before and after the patch,
 with the same libraries (Yosys ``synth`` and ABC on the RVT SS views).
 
-==================  =============  ==============  ===================================
-unit                cells before   cells after     added registers
-==================  =============  ==============  ===================================
-``bgu_ahb_regs``    771            924             20 (``cfg_range_low_h``, ``_high_h``)
-``bgu_cdc``         394            463             20 (``cfg_range_low``, ``_high``)
-``bgu_slice_apply`` 6,843          7,196           36 (stage below)
-``bgu_slicer``      n/m            n/m             4 (``tag_delay`` stage 12)
-whole block, flat   100,842        101,298         80
-==================  =============  ==============  ===================================
+=====================  =============  ==============  ======================================
+unit                   cells before   cells after     added registers
+=====================  =============  ==============  ======================================
+``bgu_ahb_regs``       771            924             20 (``cfg_range_low_h``, ``_high_h``)
+``bgu_cdc``            394            463             20 (``cfg_range_low``, ``_high``)
+``bgu_slice_apply``    6,843          7,196           36 (the stage below)
+``bgu_slicer``         not mapped     not mapped      4 (``tag_delay`` stage 12)
+whole block, flat      100,842        101,298         80
+=====================  =============  ==============  ======================================
 
 The changed registers of release 1.0 are ``hreadyout``, ``hresp`` and 22 of
 the ``hrdata`` flops (the RANGE fields and two ID bits), and the FIFO's
@@ -61,15 +61,15 @@ register, two selects feed the FIFO. The side-band delay line gets a twelfth
 stage (``tag_delay[12]``), so the slicer latency becomes 15 cycles (limit
 20). The second trial, with the stage, gave:
 
-===========================================  ==============  ===============
-path at SS, placement parasitics, unrepaired  slack (ps)      limited by
-===========================================  ==============  ===============
-sum register to comparison register           +453.4          (none)
-captured bound to comparison register         -12.6           27 fF on a flop, 336 ps on its inverter
-comparison register to FIFO head              -35.9           fanout 10 on an x1 inverter
-fabric RANGE to captured copy (943 ps max)    +498.9          (none)
-new hclk logic, setup / hold                  +430.3 / +86.0  (none)
-===========================================  ==============  ===============
+=============================================  ==============  =======================================
+path at SS, placement parasitics, unrepaired   slack (ps)      limited by
+=============================================  ==============  =======================================
+sum register to comparison register            +453.4          nothing
+captured bound to comparison register          -12.6           27 fF on a flop, 336 ps on its inverter
+comparison register to FIFO head               -35.9           fanout 10 on an x1 inverter
+fabric RANGE to captured copy (943 ps max)     +498.9          nothing
+new hclk logic, setup / hold                   +430.3 / +86.0  nothing
+=============================================  ==============  =======================================
 
 Both misses are wires and fanouts that the script leaves unbuffered; the
 timing ECO that follows reads sign-off's extraction and buffers them.
@@ -80,13 +80,13 @@ Places and free sites
 R17 keeps 222,589 filler and decap cells. Over the windows where the new
 cells go, they hold:
 
-==========================================  ===============  ===========  ===========
-window (um)                                 new cells        filler um2   decap um2
-==========================================  ===============  ===========  ===========
-stage and selects, x 240..305, y 50..80     see R26          92.9         1,093.5
-register block, x 115..160, y 0..30         see R26          90.8         577.0
-captured copy leaves, x 140..180, y 85..115 see R26          91.7         527.7
-==========================================  ===============  ===========  ===========
+=============================================  ===============  ===========  ===========
+window (um)                                    new cells        filler um2   decap um2
+=============================================  ===============  ===========  ===========
+stage and selects, x 240..305, y 50..80        see R26          92.9         1,093.5
+register block, x 115..160, y 0..30            see R26          90.8         577.0
+captured copy leaves, x 140..180, y 85..115    see R26          91.7         527.7
+=============================================  ===============  ===========  ===========
 
 The script starts each new cell at the mean place of the pins on its nets,
 found in rounds, and each captured or fabric flop at the centre of its

@@ -21,21 +21,22 @@ Functional ECO
     [INFO FLW-0180] range ECO: 0 flops moved between chains, lengths 2297, 2298, 2297, 2298, 2297, 2297, 2297, 185
     [INFO FLW-0182] range ECO: 882 nets to route
 
-==========================  =====  ===============================================
-group                       cells  place on the routed database (um)
-==========================  =====  ===============================================
-register block decode       46     x 128.5 to 139.6, y 2.2 to 8.9
-write-data order check      45     x 135.6 to 144.0, y 5.4 to 15.1
-fabric ``RANGE`` and read   102    x 126.4 to 158.3, y 2.4 to 26.2; 20 flops on
-                                   ten hclk leaves
-captured copy               63     flops x 119.1 to 177.0, y 15.7 to 111.8 on five
-                                   ``u_cdc.cfg_*`` leaves; gates x 148.4 to 184.9
-bounds and shared compares  64     x 187.2 to 238.6, y 51.8 to 71.5
-stage clock                 3      gate clone and two buffers at x 239, y 61
-comparisons, three channels 231    x 230.8 to 268.6, y 41.0 to 66.7
-stage flops                 40     x 214.4 to 271.0, y 48.6 to 69.7
-selects and side band       71     x 163.8 to 274.7, y 50.0 to 68.0
-==========================  =====  ===============================================
+============================  =====  ===============================================
+group                         cells  place on the routed database (um)
+============================  =====  ===============================================
+register block decode         46     x 128.5 to 139.6, y 2.2 to 8.9
+write-data order check        45     x 135.6 to 144.0, y 5.4 to 15.1
+fabric ``RANGE`` and read     102    x 126.4 to 158.3, y 2.4 to 26.2; 20 flops on
+                                     ten hclk leaves
+captured copy                 63     flops x 119.1 to 177.0, y 15.7 to 111.8 on
+                                     five ``u_cdc.cfg_*`` leaves; gates x 148.4
+                                     to 184.9
+bounds and shared compares    64     x 187.2 to 238.6, y 51.8 to 71.5
+stage clock                   3      gate clone and two buffers at x 239, y 61
+comparisons, three channels   231    x 230.8 to 268.6, y 41.0 to 66.7
+stage flops                   40     x 214.4 to 271.0, y 48.6 to 69.7
+selects and side band         71     x 163.8 to 274.7, y 50.0 to 68.0
+============================  =====  ===============================================
 
 The equivalence check on its netlist (``make range-equiv``) passed in 87
 s. The first version had failed on four registers, ``tag_delay[44]`` to

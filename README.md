@@ -330,9 +330,9 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`, also shown
 failing on two bad databases and a bad configuration), the cross test
 (`make check-config-cross`: the other configuration's checks must reject
 the database) and `signoff run --early`, and on release 1.0's the block
-check's failure test. On a clean clone of commit d7b8b2c `.ci/run` passed
-in 11.2 minutes (672 s) on an otherwise idle machine; earlier times are in
-the runs table.
+check's failure test. On a clean clone of commit 9d85cc8 `.ci/run` passed
+in 10.3 minutes (618 s), beside other runs; earlier times are in the runs
+table.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
