@@ -16,7 +16,7 @@ Run R17, ``make signoff`` from a clean checkout of release 1.0 (commit
 `Sign-off`_). Release 1.1 is a compact derivative of the same design on a
 die of 272.16 x 194.4 um, signed off in run R18 (see `Compact derivative`_).
 Release 1.2 adds a programmable output range to release 1.0 as a
-functional ECO on its routed database, signed off in run R27 (see
+functional ECO on its routed database, signed off in run R29 (see
 `Release 1.2`_). Everything before those sections describes release 1.0.
 
 Pins
@@ -509,9 +509,10 @@ Release 1.2 (configuration ``bgu_range``) is release 1.0 with the output
 range of the interface specification's "Release 1.2: output range", added
 as a functional ECO on release 1.0's routed database (run R17's) and
 repaired by the timing ECO, without running the flow again. ``make
-range-signoff`` from a clean checkout built and signed it off in run R27,
+range-signoff`` from a clean checkout built and signed it off in run R29
+(R27 before it, with one leaf buffer on the added stage),
 and ``make range-handoff`` collects its views into ``build/handoff-range/``
-with ``bgu_range`` in the manifest. Its RTL is release 1.0's with the
+with ``bgu_range`` in the manifest (run R29). Its RTL is release 1.0's with the
 patches in ``eco/range/``, which make applies to a copy under
 ``build/range/source``.
 
@@ -533,16 +534,16 @@ For the integrator:
   written for release 1.0 sees the same stream.
 
 =============================  ==========================  ==========================
-figure                         release 1.0 (R17)           release 1.2 (R27)
+figure                         release 1.0 (R17)           release 1.2 (R29)
 =============================  ==========================  ==========================
 setup, worst at SS             +4.09 ps (estimate)         +4.19 ps (estimate)
-setup at TT, FF                +102.9, +142.9 ps           +102.5, +142.2 ps
+setup at TT, FF                +102.9, +142.9 ps           +102.9, +142.9 ps
 setup in ``shift``             +3.19 ns                    +3.19 ns
-hold at SS, FF                 +23.6, +1.79 ps             +23.9, +4.93 ps
-clk insertion at SS            290.2 / 319.1 / 355.9 ps    297.2 / 326.3 / 362.8 ps
+hold at SS, FF                 +23.6, +1.79 ps             +23.9, +1.96 ps
+clk insertion at SS            290.2 / 319.1 / 355.9 ps    297.2 / 326.2 / 362.8 ps
 clk spread at SS, FF           65.7, 55.6 ps               65.6, 55.4 ps
 power on the workload, TT      61.9 mW (estimate)          62.1 mW (estimate)
 static drop VDD                0.85% (estimate)            0.85% (estimate)
 cells added, moved             n/a                         701, 0
-nets routed again              n/a                         2,051
+nets routed again              n/a                         2,039
 =============================  ==========================  ==========================

@@ -47,6 +47,7 @@ R23   4a5f442  global rt.  default        -1.36     -0.0023   +7.04 FF  3,359   
 R24   a714dde  ECO routed  default        n/r       n/r       n/r       65 (ECO)      n/r       0    100,851  n/r
 R26   a4820fb  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
 R27   9d85cc8  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
+R29   deead6c  ECO routed  default        +4.19     0.0       +1.96 FF  2,533         0         0    101,298  n/r
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -190,5 +191,7 @@ Records:
   folder, with the faults it found.
 * ``r27_range_signoff.rst``: release 1.2 built and signed off from a clean
   checkout.
+* ``r29_range_release.rst``: release 1.2 with the stage's leaf split,
+  signed off.
 * ``r28_releases_unmoved.rst``: releases 1.0 and 1.1 after release 1.2's
   changes.

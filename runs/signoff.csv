@@ -40,16 +40,16 @@ bgu_range,bench_flat_pair_clocks,5
 bgu_range,bench_shortband_stall_cycles,15210
 bgu_range,bench_slice_latency_cycles,15
 bgu_range,bench_slice_pixel_clocks,1
-bgu_range,cell_area_um2,15838
+bgu_range,cell_area_um2,15838.3
 bgu_range,core_area_um2,64388.1
 bgu_range,die_area_um2,66631.3
 bgu_range,excepted_endpoints,34298
 bgu_range,exceptions,15
-bgu_range,hold_slack_ns,0.004934
+bgu_range,hold_slack_ns,0.001956
 bgu_range,max_delays_ns,10.943
 bgu_range,period_ns,0.943
-bgu_range,power_mw,62.1168
-bgu_range,setup_slack_ns,0.004188
+bgu_range,power_mw,62.1263
+bgu_range,setup_slack_ns,0.004187
 bgu_range,synth_cells,101298
 bgu_range,timed_endpoints,85172
-bgu_range,wire_length_um,636980
+bgu_range,wire_length_um,637001

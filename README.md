@@ -31,7 +31,7 @@ functional ECO on its routed database. All three are signed off.
 
 ## Release 1.2
 
-Release 1.2 is commit 9d85cc8, configuration `bgu_range`
+Release 1.2 is commit deead6c, configuration `bgu_range`
 (`signoff/bgu_range.toml`, patches in `eco/range/`, make targets in
 `eco/range.mk`). It adds the `RANGE` register at 0x038, captured at
 `START`, and limits every sliced channel to `min(max(x, LOW), HIGH)`
@@ -44,8 +44,11 @@ stage with registered comparisons, so the slicer latency is 15 cycles
 (limit 20), because comparing inside the existing stage would have needed
 about 490 ps where 351 ps were left (`runs/r25_range_eco_plan.rst`).
 
-Run R27 is `make range-signoff` in a clean clone (`runs/r27_range_signoff.rst`)
-followed by `make range-handoff HANDOFF_RUN=R27`. It gave
+Run R29 is `make range-signoff` in a clean clone (`runs/r29_range_release.rst`)
+followed by `make range-handoff HANDOFF_RUN=R29`; R27 before it, at
+9d85cc8, passed the same way with a 56.5 ps clock-pin slew on the added
+stage, which deead6c fixes by splitting the stage's leaf
+(`runs/r27_range_signoff.rst`). R29 gave
 `SIGNOFF PASS` for `bgu_range` in both modes at SS, TT and FF, 28 checks
 passed and none pending, with the frozen check against release 1.0's final
 database (ports, pins, pin order, outline and placement kept; 701 cells
@@ -56,7 +59,8 @@ the new lengths, the four-state reset check and the reset release check on
 the patched RTL, the SRAM model check and `make check-block`. The clone had
 built release 1.0 at an earlier commit, and its final database equals
 R17's byte for byte; the release 1.2 steps ran in one `make range-signoff`
-at 9d85cc8 in 53 minutes. Releases 1.0 and 1.1 do not move
+at deead6c in 53 minutes; R29's hold at FF is +1.96 ps on release 1.0's
+`pair_tdata[41]`. Releases 1.0 and 1.1 do not move
 (`runs/r28_releases_unmoved.rst`).
 
 ## Release 1.1
@@ -104,7 +108,10 @@ timing is each run's timing.
 
 Release 1.0 figures are from run R17 on commit 6137e88, release 1.1
 figures from run R18 on commit 4a5f442 and release 1.2 figures from run
-R27 on commit 9d85cc8, unless the row says otherwise.
+R27 on commit 9d85cc8, unless the row says otherwise; R29 (deead6c, the
+release) differs in the clock-pin slew (23.9 ps at TT), hold at FF
+(+1.96 ps on `pair_tdata[41]`) and 2,039 nets routed again
+(`runs/r29_range_release.rst`).
 
 | target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R27) | from |
 |---|---|---|---|---|---|
@@ -242,10 +249,9 @@ its reason):
   (R20);
 * the flow's own IR analysis at the workload's power gives 1.17% at TT
   against sign-off's 0.85%; the rest of that gap is not explained (R22);
-* release 1.2's clock-pin slew: the added stage's 40 flops hang on one
-  BUFx8 below their gate clone, which gives 56.5 ps at TT against the bar
-  of 60 (R17: 23.9 ps). Splitting that level into four buffers would
-  restore the margin; R27 passes without it;
+* release 1.2's hold margin at FF is +1.96 ps on release 1.0's thin input
+  path `pair_tdata[41]` (R29), under the timing ECO's 5 ps target, which
+  the ECO did not see on the functional step's extraction;
 * release 1.2's bench cannot see two of its faults at the ports: a captured
   range that a core reset does not return to 0..1023 (every `START`
   captures it again) and the other clamp order (only a scan shift can load
