@@ -15,23 +15,21 @@ Release 1.2 is this run.
 
     SIGNOFF PASS bgu_range: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-=============================  ===========================  ===========================
-figure                         R29                          R27
-=============================  ===========================  ===========================
-worst clock-pin slew, TT       23.9 ps                      56.5 ps (a stage flop)
-setup at SS, TT, FF            +4.19, +102.9, +142.9 ps     +4.19, +102.5, +142.2 ps
-setup in ``shift`` at SS       +3.19 ns                     +3.19 ns
-hold at SS                     +23.9 ps                     +23.9 ps
-hold at FF                     +1.96 ps, ``pair_tdata[41]``  +4.93 ps, into coefficient
-                               to ``u_splat.digit[9]``      SRAM 0 (an estimate)
-frozen: added, moved           701, 0                       701, 0
-frozen: resized, rerouted      3, 2,039                     6, 2,051
-timing ECO                     46 swaps, 33 buffers, no     50 swaps, 36 buffers
-                               hold buffer
-clk insertion at SS            297.2 / 326.2 / 362.8 ps     297.2 / 326.3 / 362.8 ps
-clk spread at SS, FF           65.6, 55.4 ps                65.6, 55.4 ps
-power, IR drop (estimates)     62.1 mW, 0.85%               62.1 mW, 0.85%
-=============================  ===========================  ===========================
+============================  ==============================  ==============================================
+figure                        R29                             R27
+============================  ==============================  ==============================================
+worst clock-pin slew, TT      23.9 ps                         56.5 ps, a stage flop
+setup at SS, TT, FF           +4.19, +102.9, +142.9 ps        +4.19, +102.5, +142.2 ps
+setup in ``shift`` at SS      +3.19 ns                        +3.19 ns
+hold at SS                    +23.9 ps                        +23.9 ps
+hold at FF                    +1.96 ps, ``pair_tdata[41]``    +4.93 ps, into coefficient SRAM 0 (estimate)
+frozen: added, moved          701, 0                          701, 0
+frozen: resized, rerouted     3, 2,039                        6, 2,051
+timing ECO                    46 swaps, 33 buffers            50 swaps, 36 buffers
+clk insertion at SS           297.2 / 326.2 / 362.8 ps        297.2 / 326.3 / 362.8 ps
+clk spread at SS, FF          65.6, 55.4 ps                   65.6, 55.4 ps
+power, IR drop (estimates)    62.1 mW, 0.85%                  62.1 mW, 0.85%
+============================  ==============================  ==============================================
 
 Scan shift (8 chains, 16,266 flops), the four-state reset check on the
 patched RTL and bench, the reset release check, the SRAM model check and
