@@ -2,10 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT_DIR := $(CURDIR)
 
 # CONFIGURATIONS
-# Release 1.0 (bgu) and its compact derivative (bgu_compact) share the
-# netlist and the scripts. Each has its own outline and placement settings,
-# flow and sign-off configuration and build folders. The compact targets
-# below run the same recipes with CONFIG=bgu_compact.
+# Release 1.0 (bgu), its compact derivative (bgu_compact) and the 1.15 GHz
+# grade (bgu_fast) share the netlist and the scripts. Each has its own
+# outline and placement settings, flow and sign-off configuration and build
+# folders. The compact and grade targets below run the same recipes with
+# CONFIG=bgu_compact or CONFIG=bgu_fast.
 CONFIG ?= bgu
 ifeq ($(CONFIG),bgu)
 FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
@@ -13,8 +14,20 @@ BUILD_SUFFIX :=
 else ifeq ($(CONFIG),bgu_compact)
 FLOW_CONFIG := $(PROJECT_DIR)/flow/config_compact.mk
 BUILD_SUFFIX := -compact
+else ifeq ($(CONFIG),bgu_fast)
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config_fast.mk
+BUILD_SUFFIX := -fast
 else
-$(error CONFIG is bgu or bgu_compact, not $(CONFIG))
+$(error CONFIG is bgu, bgu_compact or bgu_fast, not $(CONFIG))
+endif
+# The core period in ns. A speed grade's configuration sets BGU_CLK_PERIOD in
+# ps, and release 1.0's period stands in its constraints.
+CLK_PERIOD_PS := $(shell sed -nE 's/^export BGU_CLK_PERIOD *= *([0-9]+).*/\1/p' $(FLOW_CONFIG))
+CLK_PERIOD_NS := $(shell awk 'BEGIN { print $(or $(CLK_PERIOD_PS),943) / 1000 }')
+ifeq ($(CONFIG),bgu_fast)
+DESIGN_FILE := $(PROJECT_DIR)/build/fast/design.json
+else
+DESIGN_FILE := $(PROJECT_DIR)/design.json
 endif
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 FLOW_WORK := $(PROJECT_DIR)/build/flow$(BUILD_SUFFIX)
@@ -43,22 +56,27 @@ GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FUNCTION_OUT := $(PROJECT_DIR)/build/signoff/function
 EARLY_OUT := $(FLOW_WORK)/signoff-early
 
-.PHONY: ci-checks ci-placed ci-placed-compact check-config-cross shared-synth
+.PHONY: ci-checks ci-placed ci-placed-compact ci-placed-fast check-config-cross shared-synth
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-checks
 
 ci-checks: test-model function check-xprop check-xprop-fail check-reset-release check-reset-release-fail \
-  check-sram-models check-sram-models-fail ci-placed ci-placed-compact range-function
+  check-sram-models check-sram-models-fail ci-placed ci-placed-compact ci-placed-fast range-function
 
 ci-placed: synth
 	$(MAKE) flow
 	$(MAKE) check-floorplan check-floorplan-fail check-config-cross ci-block-fail early
 
-# The derivative from the same netlist, beside release 1.0's flow.
+# The derivative and the grade from the same netlist, beside release 1.0's
+# flow.
 ci-placed-compact: synth
 	$(MAKE) CONFIG=bgu_compact flow
 	$(MAKE) CONFIG=bgu_compact check-floorplan check-floorplan-fail check-config-cross early
+
+ci-placed-fast: synth
+	$(MAKE) CONFIG=bgu_fast flow
+	$(MAKE) CONFIG=bgu_fast check-floorplan check-config-cross early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -73,13 +91,22 @@ ci-block-fail:
 synth:
 	$(ORFS) synth
 
-# The derivative places release 1.0's synthesized netlist. It is made in
-# release 1.0's folder and copied with its dates, so that the flow takes it
-# as up to date.
+# The derivative and the grade place release 1.0's synthesized netlist. It
+# is made in release 1.0's folder and copied with its dates, so that the
+# flow takes it as up to date. Synthesis maps to a fixed 600 ps target
+# whatever the period, so the grade's netlist would be the same. The grade
+# makes its own 1_synth.sdc, at its own period, from the copy of the
+# constraints.
+SYNTH_SOURCE := $(PROJECT_DIR)/build/flow/results/asap7/bgu/base
 ifeq ($(CONFIG),bgu)
 shared-synth:
+else ifeq ($(CONFIG),bgu_fast)
+shared-synth:
+	$(MAKE) CONFIG=bgu synth
+	mkdir -p $(FLOW_RESULTS)
+	cd $(SYNTH_SOURCE) && cp -p 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
+	  clock_period.txt mem.json $(FLOW_RESULTS)/
 else
-SYNTH_SOURCE := $(PROJECT_DIR)/build/flow/results/asap7/bgu/base
 shared-synth:
 	$(MAKE) CONFIG=bgu synth
 	mkdir -p $(FLOW_RESULTS)
@@ -156,6 +183,8 @@ check-floorplan-fail:
 # database for its outline and utilization.
 ifeq ($(CONFIG),bgu)
 OTHER_CONFIG := $(PROJECT_DIR)/flow/config_compact.mk
+else ifeq ($(CONFIG),bgu_fast)
+OTHER_CONFIG := $(PROJECT_DIR)/flow/config_compact.mk
 else
 OTHER_CONFIG := $(PROJECT_DIR)/flow/config.mk
 endif
@@ -181,7 +210,7 @@ check-config-cross:
 	done; \
 	echo "check-config-cross: $(notdir $(OTHER_CONFIG)) rejected the outline and utilization of $(CONFIG)"
 
-early:
+early: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j 6 --early $(GLOBAL_PLACED_ODB) --out $(EARLY_OUT)
 
 # Layout picture of the placed design, drawn by KLayout from a DEF.
@@ -232,7 +261,7 @@ views:
 # committed from it, so that the record check compares later runs with it.
 SIGNOFF_FLAGS := --record
 
-signoff-run:
+signoff-run: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # ECO
@@ -249,7 +278,7 @@ ECO_WORK := $(FLOW_WORK)/results/asap7/bgu/eco
 ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/$(CONFIG)-base-parasitics
 ECO_HOLD_MARGIN := 5
 
-eco:
+eco: $(DESIGN_FILE)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only parasitics -D variant=base --out $(ECO_PARASITICS)
 	ls $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(ECO_WORK) $(FLOW_WORK)/logs/asap7/bgu/eco $(FLOW_WORK)/reports/asap7/bgu/eco
@@ -299,3 +328,37 @@ check-block-compact:
 	$(COMPACT) check-block
 
 include eco/range.mk
+
+# SPEED GRADE
+# Release 1.3's targets, the same recipes with the grade's configuration.
+# The grade's design description is release 1.0's with the core clock at
+# the grade's period, which the bench and the power analysis run at.
+FAST := $(MAKE) CONFIG=bgu_fast
+
+.PHONY: flow-fast final-fast signoff-fast handoff-fast check-block-fast
+
+$(PROJECT_DIR)/build/fast/design.json: $(PROJECT_DIR)/design.json $(PROJECT_DIR)/flow/config_fast.mk
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  period = float(sys.argv[2]); \
+	  design["clocks"][0].update(period_ns=period, target_ns=period); \
+	  design["flow"]["config"] = "flow/config_fast.mk"; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(PROJECT_DIR)/design.json $(CLK_PERIOD_NS) $@
+	grep -q '"period_ns": $(CLK_PERIOD_NS)' $@
+
+flow-fast:
+	$(FAST) flow
+
+final-fast:
+	$(FAST) final
+
+signoff-fast:
+	$(FAST) signoff
+
+handoff-fast:
+	$(FAST) handoff
+
+check-block-fast:
+	$(FAST) check-block

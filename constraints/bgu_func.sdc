@@ -1,5 +1,10 @@
 # CLOCKS
 set clk_period 943
+# A faster speed grade gives its own core period, in ps, in BGU_CLK_PERIOD.
+# Every port budget and bound below is a share of it.
+if {[info exists ::env(BGU_CLK_PERIOD)]} {
+  set clk_period $::env(BGU_CLK_PERIOD)
+}
 set hclk_period 2500
 
 create_clock -name clk -period $clk_period [get_ports clk]

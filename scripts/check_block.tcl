@@ -62,6 +62,7 @@ if {[catch {
   set die_plan [own_setting $settings $::env(BLOCK_CONFIG) DIE_AREA]
   set core_plan [own_setting $settings $::env(BLOCK_CONFIG) CORE_AREA]
   set starting_band [own_setting $settings $::env(BLOCK_CONFIG) BGU_START_UTILIZATION]
+  set sdc_file [string map [list {$(PROJECT_DIR)} $project_dir] [dict get $settings SDC_FILE]]
 } message]} {
   row "configuration" [file tail $::env(BLOCK_CONFIG)] $message FAIL
   finish
@@ -251,11 +252,19 @@ if {$status} {
 }
 row "parasitics, $corner" "" $parasitics info
 
+# The constraints and the core period are the configuration's, so that a
+# speed grade is held to its own clock bars.
 set ::clock_tree_built 1
-if {[catch {read_sdc $project_dir/constraints/bgu_func.sdc} message]} {
+if {[dict exists $settings BGU_CLK_PERIOD]} {
+  set ::env(BGU_CLK_PERIOD) [dict get $settings BGU_CLK_PERIOD]
+} else {
+  unset -nocomplain ::env(BGU_CLK_PERIOD)
+}
+if {[catch {read_sdc $sdc_file} message]} {
   row "constraints" "read" "failed: $message" FAIL
   finish
 }
+row "constraints" "" "[file tail $sdc_file], clk [format %g [expr {[[get_clocks clk] period] * 1e12}]] ps" info
 
 # CLOCK SKEW
 # The skew is the largest difference of arrivals between the registers of a

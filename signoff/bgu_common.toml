@@ -16,6 +16,7 @@ model = ["tb/models/fakeram7_2048x39.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/bgu_func.sdc"]
+vars = { BGU_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"

@@ -7,5 +7,6 @@ include = ["signoff/bgu_compact.limits.toml", "signoff/bgu_common.toml"]
 work = "build/flow-compact"
 variant = "base"
 final = "6_final"
+clk_period = "943"                 # core period in ps, given to the constraints
 design = "design.json"
 synth = "$work/results/asap7/bgu/base/1_2_yosys.v"

@@ -7,6 +7,7 @@ include = ["signoff/bgu_range.limits.toml", "signoff/bgu_common.toml"]
 work = "build/flow"
 variant = "range"
 final = "6_final"
+clk_period = "943"                 # core period in ps, given to the constraints
 design = "build/range/source/design.json"
 synth = "build/range/synth/results/asap7/bgu/base/1_2_yosys.v"
 
