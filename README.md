@@ -19,7 +19,7 @@ ports in yellow. The coefficient macros stand at the west edge, the moment
 macros in mirrored pairs at the north edge, and the slicer's output FIFO is
 the island near the east edge. Release 1.1's routed block (run R18) is
 drawn the same way in `doc/images/routed_compact.png`, and release 1.2's
-(run R27), with the cells of its ECO in red, in
+(run R29), with the cells of its ECO in red, in
 `doc/images/routed_range.png`.
 
 The project builds three configurations of the one design: `bgu`, release
@@ -52,7 +52,7 @@ stage, which deead6c fixes by splitting the stage's leaf
 `SIGNOFF PASS` for `bgu_range` in both modes at SS, TT and FF, 28 checks
 passed and none pending, with the frozen check against release 1.0's final
 database (ports, pins, pin order, outline and placement kept; 701 cells
-added, none moved, 2,051 nets routed again, all within the goals of the ECO
+added, none moved, 2,039 nets routed again, all within the goals of the ECO
 plan) and `equiv` against the patched RTL's synthesis. The project's own
 checks passed on the same database: scan shift through every chain with
 the new lengths, the four-state reset check and the reset release check on
@@ -108,34 +108,33 @@ timing is each run's timing.
 
 Release 1.0 figures are from run R17 on commit 6137e88, release 1.1
 figures from run R18 on commit 4a5f442 and release 1.2 figures from run
-R27 on commit 9d85cc8, unless the row says otherwise; R29 (deead6c, the
-release) differs in the clock-pin slew (23.9 ps at TT), hold at FF
-(+1.96 ps on `pair_tdata[41]`) and 2,039 nets routed again
-(`runs/r29_range_release.rst`).
+R29 on commit deead6c, unless the row says otherwise. The R29 record
+compares them with R27 (9d85cc8), which signed off before the stage's
+clock leaf was split.
 
-| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R27) | from |
+| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R29) | from |
 |---|---|---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.5 ps at TT, +142.2 ps at FF; +3.19 ns in `shift`; the new logic's worst +23.6 ps (stage to FIFO head, timed on sign-off's extraction by the R27 record's script) | signoff `slack` |
-| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +4.93 ps at FF (solver into a coefficient SRAM, an estimate), +23.9 ps at SS, in both modes; the ECO added 3 hold buffers and 50 threshold swaps | signoff `slack` |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | 297.2 / 326.3 / 362.8 ps at SS, spread 65.6 ps at SS and 55.4 ps at FF | `make check-block` |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | worst clock pin 56.5 ps at TT (a stage flop); port registers within 20.6 ps of their mean at SS | signoff `clocks` |
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift`; the new logic's worst +56.3 ps at SS (stage to FIFO head, timed on R29's sign-off extraction by the path script of the R27 record) | signoff `slack` |
+| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +1.96 ps at FF on `pair_tdata[41]`, +23.9 ps at SS, in both modes; no hold buffers in the ECO (46 threshold swaps, 33 buffers for slew) | signoff `slack` |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | 297.2 / 326.2 / 362.8 ps at SS, spread 65.6 ps at SS and 55.4 ps at FF | `make check-block` |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | worst clock pin 23.9 ps at TT (the same pin as in release 1.0); port registers within 20.6 ps of their mean at SS | signoff `clocks` |
 | slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | worst slew 317.3 ps at SS; every port buffered | signoff `electrical` |
 | flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | the same on its final netlist | bench run `flat`; signoff `gatesim` |
 | slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | the same on its final netlist | bench run `workload`; signoff `gatesim` |
 | slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
 | size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | 101,298 cells synthesized from the patched RTL, 106,960 placed | signoff `size`; `make check-block` |
 | outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | release 1.0's, kept by the frozen check | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
-| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.34%, 3,577 of 106,960 | `make check-block` |
+| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.35%, 3,581 of 106,960 | `make check-block` |
 | signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
 | router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | 0.85% on VDD (estimate) | signoff `ir` |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir` |
 | power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | 62.1 mW at TT (estimate) | signoff `power` |
 | DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | the same | signoff `drc`, `lvs`, `antenna` |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | 99.8% of lines, 98.8% of branches on the patched RTL and bench | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | 27 of 30, 20 of 20 on the patched RTL and bench | signoff `mutants`; `--seed 2` on commit edcbff4 |
 | equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | all pass on its final netlist, `equiv` against the patched RTL's synthesis | signoff |
 | netlist against RTL | pass | passes on the final netlist | passes on its final netlist | passes against the patched RTL | signoff `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R27`; the LEF equals release 1.0's | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R29`; the LEF equals release 1.0's | `make handoff` |
 | scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | 8 chains, 16,266 flops, all pass | `make check-scan-shift` |
 | control outputs after reset | never unknown | pass | pass | pass, on the patched RTL and bench | `make check-xprop`, also in CI |
 | build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | runs R17, R18 |
@@ -170,12 +169,15 @@ Closed:
 * sign-off: `make signoff` from a clean checkout of release 1.0 (R17)
   gave `SIGNOFF PASS` in 1 h 47 min, and the own checks passed
   (`runs/r17_release.rst`);
-* release 1.2: `make range-signoff` (R27) gave `SIGNOFF PASS` for
-  `bgu_range` with the frozen check and its goals, and the own checks
-  passed (`runs/r27_range_signoff.rst`). The ECO plan came first
+* release 1.2: `make range-signoff` at deead6c (R29) gave `SIGNOFF PASS`
+  for `bgu_range` with the frozen check and its goals, and the own checks
+  passed (run record R29). The ECO plan came first
   (`runs/r25_range_eco_plan.rst`), a first full pass found the faults fixed
   before R27 (`runs/r26_range_eco_trial.rst`), and releases 1.0 and 1.1
-  are shown unmoved (`runs/r28_releases_unmoved.rst`);
+  are shown unmoved (`runs/r28_releases_unmoved.rst`). R27 at 9d85cc8 had
+  passed the same way with a 56.5 ps clock-pin slew on the added stage,
+  which deead6c removes by splitting the stage's leaf (run records R27 and
+  R29);
 * ECO routing against held wires: the 31 corner-spacing violations of R14
   came from the way held wires were copied (the router lengthens a special
   box as a wire segment); each is now held shortened by half its width,
@@ -203,8 +205,8 @@ Closed:
 * routing and DRC after the ECO: the ECO repairs by threshold swaps, which
   change no wire, so the router's clean result stands (R16 and R17);
   R14's buffer ECO had left 31 corner-spacing violations against held
-  wires, whose cause is fixed (R24), and release 1.2's ECO routed 2,073
-  and then 200 nets against held wires with none (R27);
+  wires, whose cause is fixed (R24), and release 1.2's ECO routed 2,075
+  and then 180 nets against held wires with none (R29);
 * the clock tree at its causes: our own trunk (R08, spread from 292.8 to
   95.7 ps against the stock builder), and in R12 the clock nets that were
   routed on M2 and M3, the dummy loads that held leaf buffers away from
@@ -239,9 +241,9 @@ its reason):
 * the margins are thin: in release 1.0 setup +4.09 ps at SS on the moment
   SRAMs' read data (an estimate on their typical view) and hold +1.79 ps
   at FF on one input path (`pair_tdata[41]`); in release 1.1 setup
-  +5.80 ps at SS and hold +5.06 ps at FF; in release 1.2 setup +4.19 ps
-  and hold +4.93 ps at FF, and +5.40 ps of hold at FF on a scan input of
-  the new stage;
+  +5.80 ps at SS and hold +5.06 ps at FF; in release 1.2 (R29) setup
+  +4.19 ps at SS on the same SRAM path and hold +1.96 ps at FF on the same
+  input path, and +6.98 ps of hold at FF on a scan input of the new stage;
 * a smaller die is not signed off: D (51,739 um2, one step under release
   1.1) passed global routing with setup -1.36 ps at SS and left 2,114
   violations after two routing iterations against A's 1,874, and needs a
