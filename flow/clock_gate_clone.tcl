@@ -2,12 +2,13 @@
 # A gate with thousands of registers gets a deep tree of its own below it, and
 # a gate whose registers are spread out gets long leaf wires, so both arrive
 # late (runs/r06). Each gate's loads are halved along the longer side of
-# their bounding box until every group has at most 64 loads within 40 um.
+# their bounding box until every group has at most BGU_CLONE_SINKS loads
+# (64 in release 1.0) within 40 um.
 # Each group gets a clone that shares the gate's clock and enable, and every
 # gate is placed at the centre of its loads.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set max_sinks 64
+set max_sinks $::env(BGU_CLONE_SINKS)
 set max_span [expr {round(40.0 * $dbu)}]
 
 proc split_loads {located max_sinks max_span} {

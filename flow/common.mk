@@ -84,6 +84,10 @@ export HOLD_SLACK_MARGIN = 5
 # read again against the built tree, so the stock repair is skipped. The tree
 # is built in SLVT (about 4% of the cells against the cap of 28%).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+# Gate clones and trunk taps, which a configuration may set after this file.
+export BGU_CLONE_SINKS = 64
+export BGU_TRUNK_TAP_FANOUT = 12
+export BGU_TRUNK_TAP_CELL = BUFx12f
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BGU_SDC_FILE = $(SDC_FILE)

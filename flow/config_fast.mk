@@ -21,3 +21,14 @@ export BGU_PLACED_UTILIZATION = 50 60
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# CLOCK TREE
+# Release 1.0's tree puts its latest pins at 355.9 ps at SS (R17), over the
+# grade's bar of 348 ps (40% of 870). Gate clones of at most 32 registers
+# get one subtree level instead of two, and trunk taps of at most eight
+# loads in BUFx16f instead of twelve in BUFx12f. On R17's placement the
+# latest pin moved from 381.2 to 350.6 ps and the mean from 346.3 to 328.7
+# ps on placement parasitics (R30).
+export BGU_CLONE_SINKS = 32
+export BGU_TRUNK_TAP_FANOUT = 8
+export BGU_TRUNK_TAP_CELL = BUFx16f

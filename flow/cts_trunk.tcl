@@ -3,7 +3,8 @@
 # binary tree of eight buffer levels, about 30 ps each at SS, so every gate's
 # clock pin sat 310 ps after the port before its own subtree began. The trunk
 # is built here instead, in four levels of strong buffers grouped by tile:
-# taps of at most twelve gates, registers or SRAM clock buffers within 24 um,
+# taps of at most BGU_TRUNK_TAP_FANOUT gates, registers or SRAM clock buffers
+# (twelve in release 1.0) within 24 um,
 # buffers over 80 um and 160 um tiles, and one root at the centre, driven by
 # the clk port buffer, with a repeater on each of its arms. No buffer then
 # drives more than about 100 um of wire.
@@ -15,7 +16,9 @@ set db [ord::get_db]
 set tree_net [$block findNet clk_tree]
 set trunk_loads [lmap iterm [$tree_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
 set loads $trunk_loads
-foreach {tile fanout cell level} {24 12 BUFx12f 1 80 8 BUFx16f 2 160 4 BUFx16f 3 320 8 BUFx24 4} {
+set tap_fanout $::env(BGU_TRUNK_TAP_FANOUT)
+set tap_cell $::env(BGU_TRUNK_TAP_CELL)
+foreach {tile fanout cell level} [list 24 $tap_fanout $tap_cell 1 80 8 BUFx16f 2 160 4 BUFx16f 3 320 8 BUFx24 4] {
   set loads [buffer_tiles $tree_net $loads $tile $fanout [$db findMaster ${cell}_ASAP7_75t_SL] clk_trunk_$level]
   utl::info FLW 155 "clk trunk level $level: [llength $loads] buffers"
 }

@@ -30,3 +30,26 @@ check-block-fail:
 	  grep -q "^$$item .* FAIL$$" $(BLOCK_BAD)/check.log || { echo "check-block-fail: '$$item' was not rejected"; exit 1; }; \
 	done; \
 	echo "check-block-fail: die outline, SLVT share and M8 wire were rejected"
+
+# Release 1.0's routed database, judged with the grade's configuration. Its
+# latest clk pin (355.9 ps at SS in R17) is over the grade's insertion bar of
+# 348 ps, so the check must fail on exactly that row, which it would pass if
+# it read release 1.0's constraints.
+GRADE_FAIL_ODB ?= $(PROJECT_DIR)/build/flow/results/asap7/bgu/eco/6_final.odb
+GRADE_FAIL_WORK := $(PROJECT_DIR)/build/check-block-grade-fail
+
+.PHONY: check-block-grade-fail
+
+check-block-grade-fail:
+	mkdir -p $(GRADE_FAIL_WORK)
+	@status=0; BLOCK_ODB=$(GRADE_FAIL_ODB) BLOCK_CORNER=SS BLOCK_WORK=$(GRADE_FAIL_WORK) FLOW_HOME=$(FLOW_HOME) \
+	  BLOCK_CONFIG=$(PROJECT_DIR)/flow/config_fast.mk openroad -no_init -exit $(PROJECT_DIR)/scripts/check_block.tcl \
+	  > $(GRADE_FAIL_WORK)/check.log 2>&1 || status=$$?; \
+	sed -n '/^item /,$$p' $(GRADE_FAIL_WORK)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-block-grade-fail: release 1.0's database passed the grade's bars"; exit 1; fi; \
+	grep -q '^constraints .* clk 870 ps' $(GRADE_FAIL_WORK)/check.log || { echo "check-block-grade-fail: the grade's period was not read"; exit 1; }; \
+	grep -q '^clk insertion min/mean/max (ps) *max at most 348.0 .* FAIL$$' $(GRADE_FAIL_WORK)/check.log \
+	  || { echo "check-block-grade-fail: the insertion was not rejected"; exit 1; }; \
+	if grep -E '^[a-z].* FAIL$$' $(GRADE_FAIL_WORK)/check.log | grep -v -E '^(clk insertion|check-block:)'; then \
+	  echo "check-block-grade-fail: other rows failed too"; exit 1; fi; \
+	echo "check-block-grade-fail: release 1.0's tree was rejected at the grade's insertion bar"
