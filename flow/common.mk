@@ -116,6 +116,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # of the first iterations' M2 end-of-line keep-outs can be read (run R08).
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
+export BGU_GRT_SETUP_ARGS =
 # On global-route parasitics R07's worst hold endpoint read 3.7 ps better than
 # sign-off's extraction (-44.3 against -48.0 ps at FF), so the repair after
 # global routing keeps 10 ps, under three times that gap. At 20 ps, 13,188

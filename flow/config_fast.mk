@@ -32,3 +32,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export BGU_CLONE_SINKS = 32
 export BGU_TRUNK_TAP_FANOUT = 8
 export BGU_TRUNK_TAP_CELL = BUFx16f
+
+# REPAIR AFTER GLOBAL ROUTING
+# Setup repair inside the incremental global route removes no buffer. In run
+# R32 the route's usage of one edge wrapped to 65535 (GRT-0229) some forty
+# moves after a buffer was removed, and the worst slack had jumped from -29
+# to -115 ps at that removal, which points at the route of the merged net.
+export BGU_GRT_SETUP_ARGS = -skip_buffer_removal

@@ -16,7 +16,8 @@ unset_case_analysis $scan_controls
 repair_design -verbose
 set_case_analysis 0 $scan_controls
 
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+# A configuration may add setup repair options in BGU_GRT_SETUP_ARGS.
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) {*}$::env(BGU_GRT_SETUP_ARGS) -verbose
 
 # Hold is bounded as after the tree. Reaching the bound ends the command with
 # RSZ-0060 but keeps the buffers.

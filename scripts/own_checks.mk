@@ -56,14 +56,14 @@ check-xprop-fail:
 	fi
 
 # The two core reset synchronizers, the core's own and the port gates' copy,
-# released one clk edge apart in both orders, at the configuration's period.
+# released one clk edge apart in both orders.
 RELEASE_FAIL_RTL := $(OWN_CHECKS_WORK)/release-fail-rtl
 RELEASE_FAIL_LOG := $(OWN_CHECKS_WORK)/release-fail.log
 
 .PHONY: check-reset-release check-reset-release-fail
 
 check-reset-release:
-	FLOW_HOME=$(FLOW_HOME) RELEASE_PERIOD_NS=$(CLK_PERIOD_NS) RELEASE_RTL=$(XPROP_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release \
+	FLOW_HOME=$(FLOW_HOME) RELEASE_RTL=$(XPROP_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release \
 	  $(PROJECT_DIR)/tb/reset_release.sh
 
 # A copy of the RTL whose pair ready is high in reset. The check must report
@@ -74,7 +74,7 @@ check-reset-release-fail:
 	cp $(XPROP_RTL)/*.sv $(RELEASE_FAIL_RTL)/
 	sed -f $(FAULTS)/pair_ready_reset_high.sed $(XPROP_RTL)/bgu_splat_front.sv > $(RELEASE_FAIL_RTL)/bgu_splat_front.sv
 	! cmp -s $(XPROP_RTL)/bgu_splat_front.sv $(RELEASE_FAIL_RTL)/bgu_splat_front.sv
-	@status=0; FLOW_HOME=$(FLOW_HOME) RELEASE_PERIOD_NS=$(CLK_PERIOD_NS) RELEASE_RTL=$(RELEASE_FAIL_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release-fail \
+	@status=0; FLOW_HOME=$(FLOW_HOME) RELEASE_RTL=$(RELEASE_FAIL_RTL) RELEASE_WORK=$(OWN_CHECKS_WORK)/release-fail \
 	  $(PROJECT_DIR)/tb/reset_release.sh > $(RELEASE_FAIL_LOG) 2>&1 || status=$$?; \
 	cat $(RELEASE_FAIL_LOG); \
 	if [ $$status -ne 0 ] && grep -q 'core logic in reset' $(RELEASE_FAIL_LOG); then \

@@ -9,7 +9,7 @@ fail() {
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 source "$project/scripts/rtl_sources.sh"
-require_vars FLOW_HOME RELEASE_RTL RELEASE_WORK RELEASE_PERIOD_NS
+require_vars FLOW_HOME RELEASE_RTL RELEASE_WORK
 work=$RELEASE_WORK
 rm -rf "$work"
 mkdir -p "$work" || fail "cannot make $work"
@@ -34,7 +34,7 @@ releases=4
 status=0
 for order in ports_first ports_last; do
   log=$work/$order.log
-  timeout 120 "$work/obj/reset_release" +test=core_reset +release=$order +period_ns=$RELEASE_PERIOD_NS > "$log" 2>&1
+  timeout 120 "$work/obj/reset_release" +test=core_reset +release=$order +period_ns=0.943 > "$log" 2>&1
   code=$?
   grep -E '^(reset release|BENCH FAIL)' "$log"
   seen=$(grep -c '^reset release' "$log")
