@@ -319,6 +319,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The hold repair can put a buffer on a net and take it out again, and the
+# net then comes back without its wire (R32: two solver write-data nets and
+# scan_in[3], none on a changed cell). Every such net is routed again too.
+set lost 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed_nets [$net getName] $net
+    incr lost
+  }
+}
+utl::info FLW 185 "ECO: $lost nets without a wire on unchanged cells"
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
