@@ -226,11 +226,40 @@ repair_timing -setup -repair_tns 100 -verbose
 # endpoint that the swaps left above zero is timed on the sign-off run's own
 # parasitics, which no swap changes, while a buffer brings a reroute and
 # new parasitics; that is what the margin is for.
+set hold_misses {}
 if {[sta::worst_slack -min] < 0} {
+  set hold_misses [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] { get_property $path endpoint }]
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
     puts "hold repair stopped: $message"
   }
 }
+
+# The hold repair can put a buffer on a net and take it out again. The net
+# then has no wire and is timed by wire load, so the miss reads as repaired
+# (R34: -1.35 ps on a coefficient SRAM's wd_in at FF, read as +5 ps by the
+# ECO). A miss on the sign-off parasitics whose path still passes no new
+# cell gets a buffer in front of its capturing pin.
+set unrepaired 0
+foreach pin $hold_misses {
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  set fresh 0
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {![$point_pin is_top_level_port] && ![dict exists $before [[sta::sta_to_db_inst [$point_pin instance]] getName]]} {
+      set fresh 1
+      break
+    }
+  }
+  if {$fresh} {
+    continue
+  }
+  set name eco_hold_unrepaired_$unrepaired
+  incr unrepaired
+  if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name ${name}_buffer -net_name ${name}_net} message]} {
+    puts "no buffer at [get_full_name $pin]: $message"
+  }
+}
+utl::info FLW 186 "ECO: $unrepaired hold misses that the repair left on unchanged paths buffered"
 
 # Hold repair leaves an endpoint where it finds no buffer position (RSZ-0064).
 # Each such capturing pin gets a buffer of its own in front of it, once a
