@@ -13,7 +13,10 @@ derivative (release 1.1, a die of at most 53,305 um2) was read in the same
 way against the budgets of release 1.0 (C1 to C5), and the plan of the
 output range added to release 1.0 as a functional ECO (release 1.2) against
 the project's RTL, constraints, ECO scripts and sign-off configuration (E1
-to E5). The state column says what has been run. "Open" means
+to E5). The plan of the 1.15 GHz grade (release 1.3, release 1.0's RTL and
+outline at 870 ps) was read against the project's constraints, clock and
+ECO scripts, checks and records and the kit's and SRAMs' timing views (F1
+to F5). The state column says what has been run. "Open" means
 the covering test or run does not exist or has not passed yet.
 
 .. list-table::
@@ -449,3 +452,75 @@ the covering test or run does not exist or has not passed yet.
      - ``signoff lock`` and the sign-off run's ``lock``.
      - ``signoff lock`` passes in the project folder; the sign-off run's
        ``lock`` had no locked copy to compare with in R27's clone.
+   * - F1
+     - The ``macro_data`` flops that capture the moment read data also
+       drive the SRAM's ``wd_in`` (50 ps hold on a typical-only view) and a
+       scan input. An SLVT capture flop gains about 13.5 ps of setup and
+       loses about 9 ps of hold on ``wd_in``, which the timing ECO's 5 ps
+       hold margin refuses. The solver's write registers into the
+       coefficient SRAMs stand the same way.
+     - Serious
+     - Hold at FF on the SRAM inputs is planned first (delay on the
+       ``wd_in`` and scan branches by the flow's hold repair, which carry
+       no setup path of the accumulate), then the capture flops are
+       swapped. The plan record counts them (232 failing at 870 ps, 222
+       LVT and 10 RVT).
+     - Sign-off hold at FF on the SRAM pins and setup of the accumulate
+       at SS.
+     - Passed in R35: the flow's hold repair and the ECO's threshold swaps
+       held the SRAM inputs (worst +0.32 ps at FF on a coefficient SRAM's
+       ``wd_in``, an estimate) while the accumulate met setup by +2.18 ps
+       at SS. R34 had missed that pin by 1.35 ps, because the ECO's hold
+       repair took its buffer out again (fixed in 85047bd).
+   * - F2
+     - Only an earlier SRAM clock helps the read path, and the SRAM
+       outputs hold by about 180 ps at FF, so a skew bound "within the
+       hold margin" allows almost any skew. The insertion and spread bars
+       bind first (no pin before 261 ps at the grade's bars), and the
+       SRAM's own input pins lose what the clock gains.
+     - Serious
+     - Skew, if used, moves SRAM clocks earlier within both bars and the
+       input pins' setup. The plan record gives the pins' arrivals and
+       ``ce_in``'s +14.5 ps at 870 ps, which bounds any advance; R32 uses
+       no skew.
+     - ``check-block`` and sign-off setup at the SRAM pins.
+     - Passed without skew in R35: setup at the SRAM input pins and at the
+       accumulate is met at SS, and ``check-block`` passes the spread
+       (53.3 ps against 87).
+   * - F3
+     - R17's latest clk pin is 355.9 ps at SS against the grade's 348 ps,
+       and ``check-block`` read release 1.0's SDC by a fixed path, so it
+       would have judged the grade against 377.2 and 94.3 ps and passed.
+     - Serious
+     - ``check-block`` takes the SDC and the period from the
+       configuration. The tree
+       gets smaller gate clones and lighter trunk taps in the grade's
+       configuration (R30: the latest pin 30.6 ps earlier on R17's
+       placement).
+     - ``make check-block-grade-fail`` (R17's database must fail the
+       grade's insertion bar and only that) and ``check-block`` on the
+       grade's database.
+     - Passed. The failure test fails R17's database on the insertion row
+       alone (355.9 ps against 348.0), and the grade's database passes at
+       323.4 ps (R34, R35).
+   * - F4
+     - The design description gives ``clk`` 0.943 ns, the bench runs at
+       it, and sign-off's power item needs the main clock within 1% of the
+       SDC's period.
+     - Serious
+     - The grade's design description is release 1.0's with ``clk`` at
+       0.870 ns, made by make under ``build/fast`` and named by
+       ``signoff/bgu_fast.toml``. Power is expected near 61.9 x 943 / 870
+       = 67 mW, IR near 0.92%.
+     - Sign-off's ``power``, ``ir`` and ``bench`` on ``bgu_fast``.
+     - Passed in R35: ``bench`` and ``gatesim`` at 0.870 ns, ``power``
+       68.2 mW, ``ir`` 0.87% (estimates).
+   * - F5
+     - At 870 ps the top keeps 565.5 ps on the east link (47.5 ps less),
+       391.5 ps on the west and 348 ps on the north, and the east link is
+       set mostly by wire across the die.
+     - Serious
+     - The integration notes give each edge's outside budget at both
+       grades and flag the east link for re-timing at the top.
+     - The integration notes.
+     - Done (integration notes, release 1.3).

@@ -17,7 +17,9 @@ Run R17, ``make signoff`` from a clean checkout of release 1.0 (commit
 die of 272.16 x 194.4 um, signed off in run R18 (see `Compact derivative`_).
 Release 1.2 adds a programmable output range to release 1.0 as a
 functional ECO on its routed database, signed off in run R29 (see
-`Release 1.2`_). Everything before those sections describes release 1.0.
+`Release 1.2`_). Release 1.3 is release 1.0's design closed at 870 ps
+(1.15 GHz) on the same outline and pins, signed off in run R35 (see
+`Release 1.3`_). Everything before those sections describes release 1.0.
 
 Pins
 ----
@@ -547,3 +549,135 @@ static drop VDD                0.85% (estimate)            0.85% (estimate)
 cells added, moved             n/a                         701, 0
 nets routed again              n/a                         2,039
 =============================  ==========================  ==========================
+
+Release 1.3
+-----------
+
+Release 1.3 (configuration ``bgu_fast``) is release 1.0's RTL, netlist,
+outline, pins and grid closed with a core clock of 870 ps (1.15 GHz) at
+SS instead of 943 ps. It is built by the whole flow from release 1.0's
+synthesized netlist with ``make signoff-fast``. The fabric clock, the
+modes, the shift clocks, the latency (14 cycles) and the throughput are
+release 1.0's.
+
+Every port budget is a share of its clock's period, so the outside part of
+each ``clk`` budget shrinks with the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 12 12 12
+
+   * - interface
+     - edge
+     - share
+     - at 943 ps
+     - at 870 ps
+     - change
+   * - sliced pixels, outputs and ``sliced_tready``
+     - east
+     - 65%
+     - 613.0 ps
+     - 565.5 ps
+     - -47.5 ps
+   * - full-resolution pixels
+     - west
+     - 45%
+     - 424.4 ps
+     - 391.5 ps
+     - -32.9 ps
+   * - low-resolution pairs
+     - north
+     - 40%
+     - 377.2 ps
+     - 348.0 ps
+     - -29.2 ps
+   * - scan in ``func`` (chains 0 to 6)
+     - south
+     - 40%
+     - 377.2 ps
+     - 348.0 ps
+     - -29.2 ps
+   * - AHB-Lite and ``irq``
+     - south
+     - 50% of ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+     - none
+   * - scan in ``shift``
+     - south
+     - 40% of 10 ns
+     - 4,000 ps
+     - 4,000 ps
+     - none
+   * - ``rst_n`` and the crossings, bound
+     - n/a
+     - one period
+     - 943 ps
+     - 870 ps
+     - -73 ps
+
+The east link needs attention at the top. The tone-mapping stage sits
+across the die and samples ``sliced_*`` and drives ``sliced_tready``
+without a register of its own, so its part of the path is mostly wire,
+which does not get faster with the grade. A top that met 613 ps on that
+link by wire alone keeps 47.5 ps less at 870 ps and must be timed again,
+and a register stage on the link at the top may be needed.
+
+The grade's views (R35) at SS and FF, first table entries as for release
+1.0 above, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - arc
+     - R17 SS
+     - R35 SS
+     - R17 FF
+     - R35 FF
+   * - ``sliced_tvalid`` clock to output
+     - 518
+     - 472
+     - 329
+     - 298
+   * - ``sliced_tdata`` clock to output, largest
+     - 429
+     - 411
+     - 273
+     - 255
+   * - ``sliced_tready`` setup, hold
+     - -59, 156
+     - -51, 140
+     - -77, 137
+     - -63, 121
+   * - ``pixel_tdata`` setup, hold, largest
+     - -116, 181
+     - -97, 165
+     - -120, 158
+     - -107, 147
+   * - ``pair_tdata`` setup, hold, largest
+     - 25, 245
+     - -41, 230
+     - -35, 174
+     - -68, 163
+   * - ``pixel_tready``, ``pair_tready`` clock to output
+     - 559, 587
+     - 574, 535
+     - 345, 377
+     - 343, 344
+
+The arcs include the clock insertion, which is about 25 ps shorter in the
+grade (mean clk arrival at the port registers 272.7 ps at SS in R35). For
+the integrator:
+
+* The LEF is release 1.0's byte for byte (the abstract of R34 equals
+  R17's), so the grade drops into release 1.0's place. The netlist, GDS,
+  SPEF and Liberty views change.
+* The top must time the grade with the grade's own Liberty views and at
+  870 ps. The outside budgets are those of the table above.
+* Power on the workload is 68.2 mW at TT at 870 ps (release 1.0: 61.9 mW
+  at 943 ps), of which 12.9 mW is the clock tree, and the static drop
+  0.87% (both estimates, on the SRAMs' stated power).
+* ``make handoff-fast HANDOFF_RUN=R35`` collects the views into
+  ``build/handoff-fast/`` with ``bgu_fast`` in the manifest.
+

@@ -48,6 +48,11 @@ R24   a714dde  ECO routed  default        n/r       n/r       n/r       65 (ECO)
 R26   a4820fb  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
 R27   9d85cc8  ECO routed  default        +4.19     0.0       +4.93 FF  2,533 + 3     0         0    101,298  n/r
 R29   deead6c  ECO routed  default        +4.19     0.0       +1.96 FF  2,533         0         0    101,298  n/r
+R31   203461d  placement   default        n/r       n/r       n/r       n/r           n/r       n/r  100,842  n/r
+R32   26391ee  global rt.  default        -54.5     -8.89     n/r       2,200         n/r       n/r  100,842  n/r
+R32b  faae81c  routed      default        -2.45     -0.0028   n/r       3,005         0         0    100,842  34,894
+R34   faae81c  ECO routed  default        +2.18     0.0       -1.35 FF  3,005 + 8     0         0    100,842  34,894
+R35   85047bd  ECO routed  default        +2.18     0.0       +0.32 FF  3,005 + 9     0         0    100,842  34,894
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -101,6 +106,16 @@ timing ECO: R26 in the working folder, R27 ``make range-signoff`` from a
 clean checkout; their figures are the sign-off run's, their cells the
 patched synthesis, and their hold buffers the flow's of release 1.0 plus
 the timing ECO's. R28 checks that releases 1.0 and 1.1 did not move.
+R30 is the plan of the 1.15 GHz grade (release 1.3) on R17's database at
+870 ps (no run of its own). R31 to R35 are the grade at 870 ps. R31 was
+stopped in its clock-tree step. R32 stopped in the repair after global
+routing (its figures are that repair's first reading); R32b is the same
+clone taken on at faae81c from its tree database, with the flow's final
+report as its figures, and it stopped in the ECO's routing. R34 is ``make
+signoff-fast`` from a clean checkout, given like R17; its hold figure is
+its one failing endpoint. R35 is the same clone at 85047bd with the ECO
+and everything after it run again, given like R17, and signed off. R33
+checks that releases 1.0 to 1.2 did not move.
 
 CI
 --
@@ -120,6 +135,8 @@ a58bfe3     23.9        idle; reset release and SRAM model checks added
 64a5138     13.0        idle; both configurations through global placement
 d7b8b2c     11.2        idle; both configurations
 9d85cc8     10.3        beside other runs; release 1.2's bench added
+26391ee     13.8        beside R32's placement; the grade through global placement added
+1585d57     15.7        beside R34's timing ECO and its extraction
 ==========  ==========  =================================================
 
 Records:
@@ -195,3 +212,14 @@ Records:
   signed off.
 * ``r28_releases_unmoved.rst``: releases 1.0 and 1.1 after release 1.2's
   changes.
+* ``r30_fast_grade_plan.rst``: the plan of release 1.3, R17's database
+  timed at 870 ps by class, clock arrivals, the SLVT count and the tree
+  trials.
+* ``r32_fast_first_run.rst``: the grade's first full run, its stop in the
+  repair after global routing and the ECO's routing stop.
+* ``r33_releases_unmoved.rst``: releases 1.0 to 1.2 after the grade's
+  changes.
+* ``r34_fast_clean_run.rst``: the grade from a clean checkout, with one
+  hold miss at FF.
+* ``r35_fast_eco_hold.rst``: the ECO run again with the hold fix, signed
+  off.

@@ -19,37 +19,110 @@ R17 meets 943 ps by +4.09 ps. At 870 ps, 756 endpoints fail at SS with a
 worst slack of -68.9 ps and a TNS of -15.2 ns. Setup at FF and hold at
 every corner do not move with the period.
 
-==================================  =========  =========  ========  ===========================================================
-class                               endpoints  WNS (ps)   TNS (ns)  worst path
-==================================  =========  =========  ========  ===========================================================
-accumulate (moment read data)       148        -68.9      -4.51     slice 0 ``rd_out[0]`` to ``macro_data[20]``
-splatter                            92         -64.0      -1.77     ``channel[22]`` to ``luma_blue[13]``
-slicer                              247        -53.2      -4.15     ``word_weight[3]`` to a column set's ``top_fine[15]``
-solver                              163        -52.2      -2.68     reciprocal ``correction[4]`` to ``refined_rows[17]``
-moment slices, other                84         -52.1      -1.95     ``add_b1`` (forward select) to ``macro_data[95]``
-clock-gate enables                  10         -25.3      -0.16     ``band_state[1]`` to a solver gate's ``ENA``
-east edge (``sliced_tready``)       12         -1.5       -0.01     ``sliced_tready`` to the FIFO's ``read_data[3]``
-==================================  =========  =========  ========  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 44
+
+   * - class
+     - endpoints
+     - WNS (ps)
+     - TNS (ns)
+     - worst path
+   * - accumulate (moment read data)
+     - 148
+     - -68.9
+     - -4.51
+     - slice 0 ``rd_out[0]`` to ``macro_data[20]``
+   * - splatter
+     - 92
+     - -64.0
+     - -1.77
+     - ``channel[22]`` to ``luma_blue[13]``
+   * - slicer
+     - 247
+     - -53.2
+     - -4.15
+     - ``word_weight[3]`` to a column set's ``top_fine[15]``
+   * - solver
+     - 163
+     - -52.2
+     - -2.68
+     - reciprocal ``correction[4]`` to ``refined_rows[17]``
+   * - moment slices, other
+     - 84
+     - -52.1
+     - -1.95
+     - ``add_b1`` (forward select) to ``macro_data[95]``
+   * - clock-gate enables
+     - 10
+     - -25.3
+     - -0.16
+     - ``band_state[1]`` to a solver gate's ``ENA``
+   * - east edge (``sliced_tready``)
+     - 12
+     - -1.5
+     - -0.01
+     - ``sliced_tready`` to the FIFO's ``read_data[3]``
 
 Classes that still pass at 870 ps, worst slack at SS (setup) and FF
 (hold):
 
-========================================  ==========  ==========  ==============================================
-class                                     setup, SS   hold, FF    worst path
-========================================  ==========  ==========  ==============================================
-``sliced_tvalid``, ``sliced_tdata``       +7.8, +106.8  +81.8, +44.4  port reset copy, FIFO head
-pair inputs, ``pair_tready``              +105.5, +134.0  +1.79, +102.2  ``pair_tdata[41]`` to ``digit[9]``
-pixel inputs, ``pixel_tready``            +186.4, +125.9  +15.3, +116.1
-coefficient read data into the slicer     +544.8      +148.9
-moment SRAM ``ce_in``                     +14.5       +7.3        ``splat_half`` to slice 5
-moment SRAM ``addr_in``                   +142.3      +6.0
-moment SRAM ``we_in``                     +299.5      +7.7
-moment SRAM ``wd_in``                     +496.3      +5.01       ``macro_data[15]`` to slice 0
-coefficient SRAM ``addr_in``, ``wd_in``   +404.5, +559.0  +8.6, +5.01  solver ``coef_wdata[12]``
-moment SRAM read data, hold               n/a         +180.3
-crossings (max delay 870 ps)              +326.4      n/a
-``rst_n`` (max delay 870 ps)              +779.5      n/a
-========================================  ==========  ==========  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - class
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - worst path
+   * - ``sliced_tvalid``, ``sliced_tdata``
+     - +7.8, +106.8
+     - +81.8, +44.4
+     - port copy of the core reset, FIFO head
+   * - pair inputs, ``pair_tready``
+     - +105.5, +134.0
+     - +1.79, +102.2
+     - ``pair_tdata[41]`` to ``digit[9]`` (hold)
+   * - pixel inputs, ``pixel_tready``
+     - +186.4, +125.9
+     - +15.3, +116.1
+     - 
+   * - coefficient read data into the slicer
+     - +544.8
+     - +148.9
+     - 
+   * - moment SRAM ``ce_in``
+     - +14.5
+     - +7.3
+     - ``splat_half`` to slice 5 (setup)
+   * - moment SRAM ``addr_in``
+     - +142.3
+     - +6.0
+     - 
+   * - moment SRAM ``we_in``
+     - +299.5
+     - +7.7
+     - 
+   * - moment SRAM ``wd_in``
+     - +496.3
+     - +5.01
+     - ``macro_data[15]`` to slice 0 (hold)
+   * - coefficient SRAM ``addr_in``, ``wd_in``
+     - +404.5, +559.0
+     - +8.6, +5.01
+     - solver ``coef_wdata[12]`` (hold)
+   * - moment SRAM read data
+     - see above
+     - +180.3
+     - 
+   * - crossings (max delay 870 ps)
+     - +326.4
+     - not checked
+     - 
+   * - ``rst_n`` (max delay 870 ps)
+     - +779.5
+     - not checked
+     - 
 
 What limits each class
 ----------------------
@@ -90,15 +163,28 @@ Clock arrivals
 
 Late arrival of the clock at SS and FF (ps), from ``clk``:
 
-==========================================  ========  ========
-pins                                        SS        FF
-==========================================  ========  ========
-coefficient SRAMs 0, 1, 2                   296.4, 296.0, 306.3  202.3, 202.0, 214.5
-moment SRAMs 0 to 5                         313.2, 320.9, 311.5, 319.8, 309.3, 310.4  224.8, 229.0, 227.2, 232.3, 220.3, 221.2
-``macro_data`` flops (704), min/mean/max    293.6 / 328.4 / 346.7  204.4 / 233.8 / 251.4
-``held_b``, ``held_b1`` flops (1,516)       296.1 / 335.1 / 355.9  204.4 / 238.8 / 257.6
-every clk pin (16,035)                      290.2 / 319.1 / 355.9  202.0 / 224.5 / 257.6
-==========================================  ========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - pins
+     - SS
+     - FF
+   * - coefficient SRAMs 0, 1, 2
+     - 296.4, 296.0, 306.3
+     - 202.3, 202.0, 214.5
+   * - moment SRAMs 0 to 5
+     - 313.2, 320.9, 311.5, 319.8, 309.3, 310.4
+     - 224.8, 229.0, 227.2, 232.3, 220.3, 221.2
+   * - ``macro_data`` flops (704), min / mean / max
+     - 293.6 / 328.4 / 346.7
+     - 204.4 / 233.8 / 251.4
+   * - ``held_b``, ``held_b1`` flops (1,516)
+     - 296.1 / 335.1 / 355.9
+     - 204.4 / 238.8 / 257.6
+   * - every clk pin (16,035)
+     - 290.2 / 319.1 / 355.9
+     - 202.0 / 224.5 / 257.6
 
 The grade's bars are 348 ps of insertion and 87 ps of spread at SS. R17's
 spread (65.7 ps) passes, its insertion does not: the latest pins are
@@ -154,14 +240,30 @@ parasitics with the grade's configuration. The same step on R17 reads 381.2
 ps where R17's routed database reads 355.9 ps, so placement parasitics
 read about 25 ps late here.
 
-=====================================================  ==========================  ======  =======
-tree                                                   insertion min/mean/max (ps)  spread  cells
-=====================================================  ==========================  ======  =======
-release 1.0: clones of 64, taps of 12 in ``BUFx12f``    326.0 / 346.3 / 381.2       55.2    103,612
-clones of 32                                           307.0 / 329.3 / 360.7       53.7    104,150
-taps of 8 in ``BUFx16f``                               320.5 / 340.1 / 364.3       43.7    103,745
-both                                                   307.7 / 328.7 / 350.6       42.9    104,227
-=====================================================  ==========================  ======  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 12 12
+
+   * - tree
+     - insertion min / mean / max (ps)
+     - spread (ps)
+     - cells
+   * - release 1.0: clones of 64, taps of 12 in ``BUFx12f``
+     - 326.0 / 346.3 / 381.2
+     - 55.2
+     - 103,612
+   * - clones of 32
+     - 307.0 / 329.3 / 360.7
+     - 53.7
+     - 104,150
+   * - taps of 8 in ``BUFx16f``
+     - 320.5 / 340.1 / 364.3
+     - 43.7
+     - 103,745
+   * - both
+     - 307.7 / 328.7 / 350.6
+     - 42.9
+     - 104,227
 
 Smaller gate clones take a subtree level off the big gated groups (the
 moment slices' ``held_b`` flops were two levels below their clone), and

@@ -35,6 +35,24 @@ bgu_compact,setup_slack_ns,0.005801
 bgu_compact,synth_cells,100842
 bgu_compact,timed_endpoints,84850
 bgu_compact,wire_length_um,603758
+bgu_fast,bench_cycles,31104
+bgu_fast,bench_flat_pair_clocks,5
+bgu_fast,bench_shortband_stall_cycles,15210
+bgu_fast,bench_slice_latency_cycles,14
+bgu_fast,bench_slice_pixel_clocks,1
+bgu_fast,cell_area_um2,16095.8
+bgu_fast,core_area_um2,64388.1
+bgu_fast,die_area_um2,66631.3
+bgu_fast,excepted_endpoints,34660
+bgu_fast,exceptions,15
+bgu_fast,hold_slack_ns,0.000319
+bgu_fast,max_delays_ns,10.87
+bgu_fast,period_ns,0.87
+bgu_fast,power_mw,68.201
+bgu_fast,setup_slack_ns,0.002178
+bgu_fast,synth_cells,100842
+bgu_fast,timed_endpoints,85675
+bgu_fast,wire_length_um,623477
 bgu_range,bench_cycles,31089
 bgu_range,bench_flat_pair_clocks,5
 bgu_range,bench_shortband_stall_cycles,15210

@@ -20,14 +20,53 @@ macros in mirrored pairs at the north edge, and the slicer's output FIFO is
 the island near the east edge. Release 1.1's routed block (run R18) is
 drawn the same way in `doc/images/routed_compact.png`, and release 1.2's
 (run R29), with the cells of its ECO in red, in
-`doc/images/routed_range.png`.
+`doc/images/routed_range.png`, and release 1.3's (run R35) in
+`doc/images/routed_fast.png`.
 
-The project builds three configurations of the one design: `bgu`, release
+The project builds four configurations of the one design: `bgu`, release
 1.0 at the outline frozen at RTL freeze; `bgu_compact`, release 1.1, a
 derivative with the same RTL, netlist, clocks, modes, port budgets, pin
-edges and layers on a die 20.6% smaller; and `bgu_range`, release 1.2,
+edges and layers on a die 20.6% smaller; `bgu_range`, release 1.2,
 release 1.0 with a programmable output range (register `RANGE`) added by a
-functional ECO on its routed database. All three are signed off.
+functional ECO on its routed database; and `bgu_fast`, release 1.3,
+release 1.0's RTL, netlist, outline and pins closed with the core clock at
+870 ps (1.15 GHz) instead of 943 ps.
+
+## Release 1.3
+
+Release 1.3 is the 1.15 GHz grade, configuration `bgu_fast`
+(`flow/config_fast.mk`, `signoff/bgu_fast.toml` with the locked limits of
+its name): release 1.0's RTL and synthesized netlist placed and routed
+again by the whole flow with the core clock at 870 ps, on release 1.0's
+outline, pins, macro places and grid. The fabric clock, the shift clocks,
+the latency (14 cycles) and the throughput are release 1.0's, and every
+port budget is the same share of the period. The constraints take the
+period from `BGU_CLK_PERIOD`, which only the grade's configuration sets,
+and the grade's design description (release 1.0's with `clk` at 0.870 ns)
+is made by make under `build/fast/`, so the bench, gate-level bench and
+power run at 870 ps. The grade's tree has gate clones of at most 32
+registers and trunk taps of eight in `BUFx16f` (release 1.0: 64 and
+twelve in `BUFx12f`), which took its latest clock pin from 355.9 to
+323.4 ps at SS against the grade's bar of 348 ps. The plan came first
+(`runs/r30_fast_grade_plan.rst`): on R17's database at 870 ps 756
+endpoints failed by up to 68.9 ps, all of them logic that threshold and
+size could speed up, and synthesis, which maps at a fixed 600 ps target,
+does not run again.
+
+Run R35 gave `SIGNOFF PASS` for `bgu_fast` in both modes at SS, TT and
+FF, and the project's own checks passed on the same database. R35 is not
+one `make signoff-fast` from a clean checkout: R34 (`make signoff-fast`
+in a clean clone of faae81c) built the flow to the routed database and
+ended `SIGNOFF FAIL` on one hold miss at FF (-1.35 ps on a coefficient
+SRAM's `wd_in[30]`, an estimate), which the timing ECO had read as
+repaired (`runs/r34_fast_clean_run.rst`). Commit 85047bd fixes the ECO,
+and R35 is `make signoff-fast` run again in R34's clone at 85047bd, which
+rebuilt everything from the timing ECO on; 85047bd changes no file that
+the earlier steps read (`runs/r35_fast_eco_hold.rst`). Release 1.3 is
+therefore commit 85047bd with R35's database, signed off, but the whole
+build from a clean checkout of 85047bd has not run yet. Up to the routed
+database, R32 taken on at faae81c and R34 gave the same files, so the
+flow repeats. Releases 1.0 to 1.2 do not move (`runs/r33_releases_unmoved.rst`).
 
 ## Release 1.2
 
@@ -110,35 +149,38 @@ Release 1.0 figures are from run R17 on commit 6137e88, release 1.1
 figures from run R18 on commit 4a5f442 and release 1.2 figures from run
 R29 on commit deead6c, unless the row says otherwise. The R29 record
 compares them with R27 (9d85cc8), which signed off before the stage's
-clock leaf was split.
+clock leaf was split. Release 1.3 figures are from run R35 at commit
+85047bd (the flow of R34's clean checkout of faae81c, the ECO onward at
+85047bd), with the grade's period, bars and budgets in place of release
+1.0's where the row gives them.
 
-| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R29) | from |
-|---|---|---|---|---|---|
-| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift`; the new logic's worst +56.3 ps at SS (stage to FIFO head, timed on R29's sign-off extraction by the path script of the R27 record) | signoff `slack` |
-| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +1.96 ps at FF on `pair_tdata[41]`, +23.9 ps at SS, in both modes; no hold buffers in the ECO (46 threshold swaps, 33 buffers for slew) | signoff `slack` |
-| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | 297.2 / 326.2 / 362.8 ps at SS, spread 65.6 ps at SS and 55.4 ps at FF | `make check-block` |
-| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | worst clock pin 23.9 ps at TT (the same pin as in release 1.0); port registers within 20.6 ps of their mean at SS | signoff `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | worst slew 317.3 ps at SS; every port buffered | signoff `electrical` |
-| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | the same on its final netlist | bench run `flat`; signoff `gatesim` |
-| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | the same on its final netlist | bench run `workload`; signoff `gatesim` |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
-| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | 101,298 cells synthesized from the patched RTL, 106,960 placed | signoff `size`; `make check-block` |
-| outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | release 1.0's, kept by the frozen check | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
-| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.35%, 3,581 of 106,960 | `make check-block` |
-| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
-| router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
-| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | 0.85% on VDD, 0.78% on VSS (estimate) | signoff `ir` |
-| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | 62.1 mW at TT (estimate) | signoff `power` |
-| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | the same | signoff `drc`, `lvs`, `antenna` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | 99.8% of lines, 98.8% of branches on the patched RTL and bench | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | 27 of 30, 20 of 20 on the patched RTL and bench | signoff `mutants`; `--seed 2` on commit edcbff4 |
-| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | all pass on its final netlist, `equiv` against the patched RTL's synthesis | signoff |
-| netlist against RTL | pass | passes on the final netlist | passes on its final netlist | passes against the patched RTL | signoff `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R29`; the LEF equals release 1.0's | `make handoff` |
-| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | 8 chains, 16,266 flops, all pass | `make check-scan-shift` |
-| control outputs after reset | never unknown | pass | pass | pass, on the patched RTL and bench | `make check-xprop`, also in CI |
-| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | runs R17, R18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks passed, `frozen` and its goals among them; `bgu_range` rows of `runs/signoff.csv` | `make signoff`, `make signoff-compact` |
+| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R29) | release 1.3 (`bgu_fast`, R35) | from |
+|---|---|---|---|---|---|---|
+| core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift`; the new logic's worst +56.3 ps at SS (stage to FIFO head, timed on R29's sign-off extraction by the path script of the R27 record) | 870 ps for release 1.3: +2.18 ps in `func` at SS (moment SRAM read data, an estimate), +89.8 ps at TT, +121.6 ps at FF; +3.21 ns in `shift` | signoff `slack` |
+| hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +1.96 ps at FF on `pair_tdata[41]`, +23.9 ps at SS, in both modes; no hold buffers in the ECO (46 threshold swaps, 33 buffers for slew) | +0.32 ps at FF (solver into a coefficient SRAM's `wd_in`, an estimate), +21.1 ps at SS, in both modes; 3,005 hold buffers in the flow, 9 in the ECO (107 threshold swaps) | signoff `slack` |
+| clock tree | project bars: insertion at most 40% of the period (377.2 ps), skew at most 10% (94.3 ps) | 290.2 / 319.1 / 355.9 ps at SS (min, mean, max), spread 65.7 ps at SS and 55.6 ps at FF | 273.2 / 307.3 / 333.8 ps at SS, spread 60.6 ps at SS and 46.1 ps at FF | 297.2 / 326.2 / 362.8 ps at SS, spread 65.6 ps at SS and 55.4 ps at FF | bars 348.0 / 87.0 ps: 270.1 / 294.3 / 323.4 ps at SS, spread 53.3 ps at SS and 40.1 ps at FF | `make check-block` |
+| clocks | built tree, clock-pin slew at most 60 ps at TT, port registers within 5% of the period of their mean | worst clock pin 23.9 ps at TT; port registers within 20.5 ps of their mean at SS | worst clock pin 27.6 ps at TT; port registers within 30.0 ps of their mean at SS | worst clock pin 23.9 ps at TT (the same pin as in release 1.0); port registers within 20.6 ps of their mean at SS | worst clock pin 25.6 ps at TT; port registers within 27.2 ps of their mean (bar 43.5 ps) | signoff `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | worst slew 317.3 ps at SS; every port buffered | passes; every port buffered | signoff `electrical` |
+| flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | the same on its final netlist | the same on its final netlist at 870 ps | bench run `flat`; signoff `gatesim` |
+| slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | the same on its final netlist | the same on its final netlist at 870 ps | bench run `workload`; signoff `gatesim` |
+| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | 14 cycles on its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
+| size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | 101,298 cells synthesized from the patched RTL, 106,960 placed | release 1.0's netlist, 109,257 placed | signoff `size`; `make check-block` |
+| outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | release 1.0's, kept by the frozen check | release 1.0's; the LEF equals R17's byte for byte (R34) | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
+| SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.35%, 3,581 of 106,960 | 4.60%, 5,028 of 109,257 (LVT 30.3%) | `make check-block` |
+| signal layers | M1 to M7, M8 and M9 power | no signal net above M7 | no signal net above M7 | no signal net above M7 | no signal net above M7 | signoff `routing`; `make check-block` |
+| router rules | no violation | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | signoff `routing` |
+| static IR drop | at most 3% per rail | 0.85% on VDD, 0.78% on VSS (estimate) | 0.77% on VDD, 0.70% on VSS (estimate) | 0.85% on VDD, 0.78% on VSS (estimate) | 0.87% on VDD (estimate) | signoff `ir` |
+| power on the workload | none set | 61.9 mW at TT (estimate; activity from the bench run `workload` on the final netlist) | 62.2 mW at TT (estimate) | 62.1 mW at TT (estimate) | 68.2 mW at TT at 870 ps (estimate) | signoff `power` |
+| DRC, LVS, antennas | the kit's deck; no class beyond a stock block's | DRC passes; LVS passes; antenna has nothing to judge on ASAP7 | the same | the same | the same | signoff `drc`, `lvs`, `antenna` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.8% of branches | the same RTL and bench | 99.8% of lines, 98.8% of branches on the patched RTL and bench | 99.8% of lines, 98.8% of branches | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | 27 of 30, 20 of 20 on the patched RTL and bench | 27 of 30, 20 of 20 | signoff `mutants`; `--seed 2` on commit edcbff4 |
+| equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | all pass on its final netlist, `equiv` against the patched RTL's synthesis | all pass on its final netlist | signoff |
+| netlist against RTL | pass | passes on the final netlist | passes on its final netlist | passes against the patched RTL | passes on its final netlist | signoff `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R29`; the LEF equals release 1.0's | `make handoff-fast HANDOFF_RUN=R35` | `make handoff` |
+| scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | 8 chains, 16,266 flops, all pass | 8 chains, 16,186 flops, all pass | `make check-scan-shift` |
+| control outputs after reset | never unknown | pass | pass | pass, on the patched RTL and bench | pass | `make check-xprop`, also in CI |
+| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | 2 h 11 min for R34's `make signoff-fast` from a clean checkout; R35's ECO onward about 1 h | runs R17, R18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks passed, `frozen` and its goals among them; `bgu_range` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed (R35); R34 from the clean checkout: SIGNOFF FAIL on one hold miss; `bgu_fast` rows of `runs/signoff.csv` from R35 | `make signoff`, `make signoff-compact` |
 
 ## RTL freeze
 
@@ -154,6 +196,16 @@ port gates' copy of the core reset has a synchronizer of its own.
 ## What is closed and what is open
 
 Closed:
+
+* release 1.3: R35 gave `SIGNOFF PASS` for `bgu_fast` at 870 ps with the
+  own checks passing, on the flow of R34's clean checkout (faae81c) and
+  the ECO onward at 85047bd (run records R34 and R35). The plan came first
+  (`runs/r30_fast_grade_plan.rst`), R32 found the router error in the
+  repair after global routing and the ECO's lost wires
+  (`runs/r32_fast_first_run.rst`), `check-block` takes the grade's SDC and
+  period and fails R17's database at the grade's insertion bar (`make
+  check-block-grade-fail`), and releases 1.0 to 1.2 are shown unmoved
+  (`runs/r33_releases_unmoved.rst`);
 
 * the specification with its bit-exact arithmetic, the interface
   specification, the integration notes and the design review table
@@ -238,6 +290,19 @@ Closed:
 Open (`signoff/pending` is empty; each item below is written down with
 its reason):
 
+* release 1.3 is not yet one `make signoff-fast` from a clean checkout of
+  its commit: R34 built it from a clean checkout of faae81c and failed one
+  hold endpoint by 1.35 ps, and R35 ran the ECO onward again in that clone
+  at 85047bd, which changes only the ECO script. A whole clean run of
+  85047bd is the next step;
+* release 1.3's margins are thin: setup +2.18 ps at SS on the moment
+  SRAMs' read data and hold +0.32 ps at FF on a coefficient SRAM's write
+  data, both through the SRAMs' typical views (estimates);
+* the reset release check runs its bench at 0.943 ns for every
+  configuration, the grade's included, because its script is a locked
+  file that takes no period; it checks the release order of the reset
+  synchronizers in RTL, which the period does not change;
+
 * the margins are thin: in release 1.0 setup +4.09 ps at SS on the moment
   SRAMs' read data (an estimate on their typical view) and hold +1.79 ps
   at FF on one input path (`pair_tdata[41]`); in release 1.1 setup
@@ -306,9 +371,9 @@ its reason):
 | `model/` | the bit-exact reference model, the case generator and the model's tests |
 | `tests/cases/` | test cases written by `model/cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration (`common.mk` shared, `config.mk` for release 1.0, `config_compact.mk` for release 1.1), synthesis script, floorplan, pin, power-grid, clock, scan and ECO hooks, and release 1.2's functional ECO (`range_logic.tcl`) |
+| `flow/` | ORFS configuration (`common.mk` shared, `config.mk` for release 1.0, `config_compact.mk` for release 1.1, `config_fast.mk` for release 1.3), synthesis script, floorplan, pin, power-grid, clock, scan and ECO hooks, and release 1.2's functional ECO (`range_logic.tcl`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, block targets, scan shift and four-state simulations |
-| `signoff/` | sign-off configuration of each release (`bgu.toml`, `bgu_compact.toml`, `bgu_range.toml`, sharing `bgu_common.toml`) and the specification's locked limits |
+| `signoff/` | sign-off configuration of each release (`bgu.toml`, `bgu_compact.toml`, `bgu_range.toml`, `bgu_fast.toml`, sharing `bgu_common.toml`) and the specification's locked limits |
 | `eco/` | release 1.2's patches to the RTL, model, bench and reset check (`eco/range/`) and its make targets (`eco/range.mk`) |
 | `doc/` | specification, interface, units, integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -329,8 +394,8 @@ carries.
 run signoff/bgu.toml --only lock,design,bench,coverage,mutants` and the
 four-state reset check, the reset release check and the SRAM model check,
 each with its failure test, beside the flow through global placement of
-both configurations with its log check; the derivative places release
-1.0's synthesized netlist. For release 1.2 it applies the patches in
+release 1.0, the derivative and the grade with its log check; the
+derivative and the grade place release 1.0's synthesized netlist. For release 1.2 it applies the patches in
 `eco/range/` to a copy (a patch that does not apply stops it) and runs the
 copy's model tests and `signoff run signoff/bgu_range.toml --only
 lock,design,bench,mutants` (`make range-function`). On each globally placed database it then runs
@@ -338,9 +403,10 @@ the floorplan and scan check (`scripts/check_floorplan.tcl`, also shown
 failing on two bad databases and a bad configuration), the cross test
 (`make check-config-cross`: the other configuration's checks must reject
 the database) and `signoff run --early`, and on release 1.0's the block
-check's failure test. On a clean clone of commit 9d85cc8 `.ci/run` passed
-in 10.3 minutes (618 s), beside other runs; earlier times are in the runs
-table.
+check's failure test. The grade gets the floorplan check, the cross test
+and `--early` on its own globally placed database. On a clean clone of
+commit 1585d57 `.ci/run` passed in 15.7 minutes, beside a sign-off build's
+timing ECO; earlier times are in the runs table.
 
 `make signoff` rebuilds everything outside CI: the flow to GDS (placement
 at six threads, the clock tree and routing at twelve, both fixed so that
@@ -363,4 +429,8 @@ database where it is missing, the patched copy and its synthesis
 sign-off's extraction and the timing ECO (`range-timing`), the views, the
 sign-off run of `bgu_range` with `--record`, the own checks on the patched
 RTL and bench, and the picture; `make range-handoff HANDOFF_RUN=...`
-collects its views into `build/handoff-range/`.
+collects its views into `build/handoff-range/`. `make signoff-fast` and
+`make handoff-fast` build release 1.3 in the same way as `make signoff`,
+in `build/flow-fast/`, `build/signoff/bgu_fast/` and
+`build/handoff-fast/`, with the grade's design description made under
+`build/fast/`.
