@@ -467,7 +467,7 @@ the covering test or run does not exist or has not passed yet.
        LVT and 10 RVT).
      - Sign-off hold at FF on the SRAM pins and setup of the accumulate
        at SS.
-     - Passed in R35: the flow's hold repair and the ECO's threshold swaps
+     - Passed in R35 and R36: the flow's hold repair and the ECO's threshold swaps
        held the SRAM inputs (worst +0.32 ps at FF on a coefficient SRAM's
        ``wd_in``, an estimate) while the accumulate met setup by +2.18 ps
        at SS. R34 had missed that pin by 1.35 ps, because the ECO's hold
@@ -484,7 +484,7 @@ the covering test or run does not exist or has not passed yet.
        ``ce_in``'s +14.5 ps at 870 ps, which bounds any advance; R32 uses
        no skew.
      - ``check-block`` and sign-off setup at the SRAM pins.
-     - Passed without skew in R35: setup at the SRAM input pins and at the
+     - Passed without skew in R35 and R36: setup at the SRAM input pins and at the
        accumulate is met at SS, and ``check-block`` passes the spread
        (53.3 ps against 87).
    * - F3
@@ -502,7 +502,7 @@ the covering test or run does not exist or has not passed yet.
        grade's database.
      - Passed. The failure test fails R17's database on the insertion row
        alone (355.9 ps against 348.0), and the grade's database passes at
-       323.4 ps (R34, R35).
+       323.4 ps (R34, R35, R36).
    * - F4
      - The design description gives ``clk`` 0.943 ns, the bench runs at
        it, and sign-off's power item needs the main clock within 1% of the
@@ -513,7 +513,7 @@ the covering test or run does not exist or has not passed yet.
        ``signoff/bgu_fast.toml``. Power is expected near 61.9 x 943 / 870
        = 67 mW, IR near 0.92%.
      - Sign-off's ``power``, ``ir`` and ``bench`` on ``bgu_fast``.
-     - Passed in R35: ``bench`` and ``gatesim`` at 0.870 ns, ``power``
+     - Passed in R35 and R36: ``bench`` and ``gatesim`` at 0.870 ns, ``power``
        68.2 mW, ``ir`` 0.87% (estimates).
    * - F5
      - At 870 ps the top keeps 565.5 ps on the east link (47.5 ps less),

@@ -18,7 +18,7 @@ die of 272.16 x 194.4 um, signed off in run R18 (see `Compact derivative`_).
 Release 1.2 adds a programmable output range to release 1.0 as a
 functional ECO on its routed database, signed off in run R29 (see
 `Release 1.2`_). Release 1.3 is release 1.0's design closed at 870 ps
-(1.15 GHz) on the same outline and pins, signed off in run R35 (see
+(1.15 GHz) on the same outline and pins, signed off in run R36 (see
 `Release 1.3`_). Everything before those sections describes release 1.0.
 
 Pins
@@ -623,8 +623,10 @@ which does not get faster with the grade. A top that met 613 ps on that
 link by wire alone keeps 47.5 ps less at 870 ps and must be timed again,
 and a register stage on the link at the top may be needed.
 
-The grade's views (R35) at SS and FF, first table entries as for release
-1.0 above, in ps:
+The grade's views of R35 at SS and FF, first table entries as for release
+1.0 above, in ps. R36, the release run from a clean checkout, repeated
+R35's sign-off figures; of its views only the ``sliced_tvalid`` arc at SS
+was read again (472 ps, the same).
 
 .. list-table::
    :header-rows: 1
@@ -678,6 +680,6 @@ the integrator:
 * Power on the workload is 68.2 mW at TT at 870 ps (release 1.0: 61.9 mW
   at 943 ps), of which 12.9 mW is the clock tree, and the static drop
   0.87% (both estimates, on the SRAMs' stated power).
-* ``make handoff-fast HANDOFF_RUN=R35`` collects the views into
+* ``make handoff-fast HANDOFF_RUN=R36`` collects the views into
   ``build/handoff-fast/`` with ``bgu_fast`` in the manifest.
 

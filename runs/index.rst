@@ -53,6 +53,7 @@ R32   26391ee  global rt.  default        -54.5     -8.89     n/r       2,200   
 R32b  faae81c  routed      default        -2.45     -0.0028   n/r       3,005         0         0    100,842  34,894
 R34   faae81c  ECO routed  default        +2.18     0.0       -1.35 FF  3,005 + 8     0         0    100,842  34,894
 R35   85047bd  ECO routed  default        +2.18     0.0       +0.32 FF  3,005 + 9     0         0    100,842  34,894
+R36   9065ba2  ECO routed  default        +2.18     0.0       +0.32 FF  3,005 + 9     0         0    100,842  34,894
 ====  =======  ==========  =============  ========  ========  ========  ============  ========  ===  =======  ==========
 
 Cells are the synthesized count; area is the placed standard-cell and macro
@@ -114,8 +115,10 @@ clone taken on at faae81c from its tree database, with the flow's final
 report as its figures, and it stopped in the ECO's routing. R34 is ``make
 signoff-fast`` from a clean checkout, given like R17; its hold figure is
 its one failing endpoint. R35 is the same clone at 85047bd with the ECO
-and everything after it run again, given like R17, and signed off. R33
-checks that releases 1.0 to 1.2 did not move.
+and everything after it run again, given like R17, and signed off. R36 is
+release 1.3, ``make signoff-fast`` from a clean checkout of 9065ba2 (the
+flow of 85047bd) on an empty build cache, given like R17, signed off with
+R35's figures. R33 checks that releases 1.0 to 1.2 did not move.
 
 CI
 --
@@ -223,3 +226,5 @@ Records:
   hold miss at FF.
 * ``r35_fast_eco_hold.rst``: the ECO run again with the hold fix, signed
   off.
+* ``r36_fast_release.rst``: release 1.3 built and signed off from a clean
+  checkout.

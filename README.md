@@ -20,7 +20,7 @@ macros in mirrored pairs at the north edge, and the slicer's output FIFO is
 the island near the east edge. Release 1.1's routed block (run R18) is
 drawn the same way in `doc/images/routed_compact.png`, and release 1.2's
 (run R29), with the cells of its ECO in red, in
-`doc/images/routed_range.png`, and release 1.3's (run R35) in
+`doc/images/routed_range.png`, and release 1.3's (run R36) in
 `doc/images/routed_fast.png`.
 
 The project builds four configurations of the one design: `bgu`, release
@@ -53,20 +53,19 @@ endpoints failed by up to 68.9 ps, all of them logic that threshold and
 size could speed up, and synthesis, which maps at a fixed 600 ps target,
 does not run again.
 
-Run R35 gave `SIGNOFF PASS` for `bgu_fast` in both modes at SS, TT and
-FF, and the project's own checks passed on the same database. R35 is not
-one `make signoff-fast` from a clean checkout: R34 (`make signoff-fast`
-in a clean clone of faae81c) built the flow to the routed database and
+Release 1.3 is commit 9065ba2, whose flow is that of 85047bd. Run R36,
+`make signoff-fast` from a clean checkout of 9065ba2 on an empty build
+cache, gave `SIGNOFF PASS` for `bgu_fast` in both modes at SS, TT and FF
+in 1 h 58 min, and the project's own checks passed on the same database
+(`runs/r36_fast_release.rst`). `make handoff-fast HANDOFF_RUN=R36`
+collected its views. The way there: R34, the first clean run (faae81c),
 ended `SIGNOFF FAIL` on one hold miss at FF (-1.35 ps on a coefficient
-SRAM's `wd_in[30]`, an estimate), which the timing ECO had read as
-repaired (`runs/r34_fast_clean_run.rst`). Commit 85047bd fixes the ECO,
-and R35 is `make signoff-fast` run again in R34's clone at 85047bd, which
-rebuilt everything from the timing ECO on; 85047bd changes no file that
-the earlier steps read (`runs/r35_fast_eco_hold.rst`). Release 1.3 is
-therefore commit 85047bd with R35's database, signed off, but the whole
-build from a clean checkout of 85047bd has not run yet. Up to the routed
-database, R32 taken on at faae81c and R34 gave the same files, so the
-flow repeats. Releases 1.0 to 1.2 do not move (`runs/r33_releases_unmoved.rst`).
+SRAM's `wd_in[30]`, an estimate) that the timing ECO had read as repaired
+(`runs/r34_fast_clean_run.rst`); 85047bd fixed the ECO, and R35 ran the
+ECO onward again in R34's clone and signed off
+(`runs/r35_fast_eco_hold.rst`). R36 repeated R34's routed database (same
+final DEF) and R35's figures value for value. Releases 1.0 to 1.2 do not
+move (`runs/r33_releases_unmoved.rst`).
 
 ## Release 1.2
 
@@ -149,12 +148,11 @@ Release 1.0 figures are from run R17 on commit 6137e88, release 1.1
 figures from run R18 on commit 4a5f442 and release 1.2 figures from run
 R29 on commit deead6c, unless the row says otherwise. The R29 record
 compares them with R27 (9d85cc8), which signed off before the stage's
-clock leaf was split. Release 1.3 figures are from run R35 at commit
-85047bd (the flow of R34's clean checkout of faae81c, the ECO onward at
-85047bd), with the grade's period, bars and budgets in place of release
-1.0's where the row gives them.
+clock leaf was split. Release 1.3 figures are from run R36 on commit
+9065ba2 (R35 gave the same figures), with the grade's period, bars and
+budgets in place of release 1.0's where the row gives them.
 
-| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R29) | release 1.3 (`bgu_fast`, R35) | from |
+| target | specification | release 1.0 (`bgu`, R17) | release 1.1 (`bgu_compact`, R18) | release 1.2 (`bgu_range`, R29) | release 1.3 (`bgu_fast`, R36) | from |
 |---|---|---|---|---|---|---|
 | core clock at SS, setup | 943 ps, 5% OCV, 28 ps uncertainty | +4.09 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift` | +5.80 ps in `func` at SS (splatter weighting), +88.2 ps at TT, +128.6 ps at FF; +3.18 ns in `shift` | +4.19 ps in `func` at SS (moment SRAM read data, an estimate), +102.9 ps at TT, +142.9 ps at FF; +3.19 ns in `shift`; the new logic's worst +56.3 ps at SS (stage to FIFO head, timed on R29's sign-off extraction by the path script of the R27 record) | 870 ps for release 1.3: +2.18 ps in `func` at SS (moment SRAM read data, an estimate), +89.8 ps at TT, +121.6 ps at FF; +3.21 ns in `shift` | signoff `slack` |
 | hold, SS and FF | 8 ps uncertainty | +1.79 ps at FF on `pair_tdata[41]`, +23.6 ps at SS, in both modes; 2,533 hold buffers in the flow, none in the ECO (73 threshold swaps) | +5.06 ps at FF on a scan path, +22.8 ps at SS, in both modes; 2,658 hold buffers in the flow, none in the ECO (54 threshold swaps) | +1.96 ps at FF on `pair_tdata[41]`, +23.9 ps at SS, in both modes; no hold buffers in the ECO (46 threshold swaps, 33 buffers for slew) | +0.32 ps at FF (solver into a coefficient SRAM's `wd_in`, an estimate), +21.1 ps at SS, in both modes; 3,005 hold buffers in the flow, 9 in the ECO (107 threshold swaps) | signoff `slack` |
@@ -176,11 +174,11 @@ clock leaf was split. Release 1.3 figures are from run R35 at commit
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the draw with `--seed 2` catches 24 of 30 and 18 of 20 | the same RTL and bench | 27 of 30, 20 of 20 on the patched RTL and bench | 27 of 30, 20 of 20 | signoff `mutants`; `--seed 2` on commit edcbff4 |
 | equivalence, structure, crossings, gate-level bench | pass | all pass on the final netlist | all pass on its final netlist | all pass on its final netlist, `equiv` against the patched RTL's synthesis | all pass on its final netlist | signoff |
 | netlist against RTL | pass | passes on the final netlist | passes on its final netlist | passes against the patched RTL | passes on its final netlist | signoff `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R29`; the LEF equals release 1.0's | `make handoff-fast HANDOFF_RUN=R35` | `make handoff` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff HANDOFF_RUN=R17` with its manifest | `make handoff-compact HANDOFF_RUN=R18` with its manifest | `make range-handoff HANDOFF_RUN=R29`; the LEF equals release 1.0's | `make handoff-fast HANDOFF_RUN=R36` with its manifest | `make handoff` |
 | scan chains | every chain shifts | 8 chains, 16,186 flops, all pass on the final netlist | 8 chains, 16,186 flops, all pass | 8 chains, 16,266 flops, all pass | 8 chains, 16,186 flops, all pass | `make check-scan-shift` |
 | control outputs after reset | never unknown | pass | pass | pass, on the patched RTL and bench | pass | `make check-xprop`, also in CI |
-| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | 2 h 11 min for R34's `make signoff-fast` from a clean checkout; R35's ECO onward about 1 h | runs R17, R18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks passed, `frozen` and its goals among them; `bgu_range` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed (R35); R34 from the clean checkout: SIGNOFF FAIL on one hold miss; `bgu_fast` rows of `runs/signoff.csv` from R35 | `make signoff`, `make signoff-compact` |
+| build time | the whole `make signoff` within about five hours | 1 h 47 min: `make final` 58 min (detailed routing 14 min 6 s at twelve threads, peak 20.1 GB), the rest 48 min | 1 h 43 min: `make final` 58 min (detailed routing 15 min 25 s at twelve threads, peak 18.6 GB), the rest 45 min | 53 min for `make range-signoff` from release 1.0's final database | 1 h 58 min for R36's `make signoff-fast` from a clean checkout (detailed routing 15 min 14 s at twelve threads, the sign-off run 23 min) | runs R17, R18, R36 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `bgu` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_compact` rows of `runs/signoff.csv` | SIGNOFF PASS, 28 checks passed, `frozen` and its goals among them; `bgu_range` rows of `runs/signoff.csv` | SIGNOFF PASS, 27 checks passed; `bgu_fast` rows of `runs/signoff.csv` (R35's rows, which R36 wrote again unchanged) | `make signoff`, `make signoff-compact` |
 
 ## RTL freeze
 
@@ -197,9 +195,9 @@ port gates' copy of the core reset has a synchronizer of its own.
 
 Closed:
 
-* release 1.3: R35 gave `SIGNOFF PASS` for `bgu_fast` at 870 ps with the
-  own checks passing, on the flow of R34's clean checkout (faae81c) and
-  the ECO onward at 85047bd (run records R34 and R35). The plan came first
+* release 1.3: R36, one `make signoff-fast` from a clean checkout of
+  9065ba2, gave `SIGNOFF PASS` for `bgu_fast` at 870 ps with the own
+  checks passing (run records R34 to R36). The plan came first
   (`runs/r30_fast_grade_plan.rst`), R32 found the router error in the
   repair after global routing and the ECO's lost wires
   (`runs/r32_fast_first_run.rst`), `check-block` takes the grade's SDC and
@@ -290,11 +288,6 @@ Closed:
 Open (`signoff/pending` is empty; each item below is written down with
 its reason):
 
-* release 1.3 is not yet one `make signoff-fast` from a clean checkout of
-  its commit: R34 built it from a clean checkout of faae81c and failed one
-  hold endpoint by 1.35 ps, and R35 ran the ECO onward again in that clone
-  at 85047bd, which changes only the ECO script. A whole clean run of
-  85047bd is the next step;
 * release 1.3's margins are thin: setup +2.18 ps at SS on the moment
   SRAMs' read data and hold +0.32 ps at FF on a coefficient SRAM's write
   data, both through the SRAMs' typical views (estimates);
