@@ -230,8 +230,9 @@ Pixels that are discarded this way produce no sliced pixel.
 it holds, with the same data, until the transfer completes.
 
 The block never holds more than 20 pixels between the ``pixel_*`` and the
-``sliced_*`` handshakes, and without backpressure a pixel leaves at most 20
-cycles after it enters (*Assemblage-BGU specification*, section "Pipeline and
+``sliced_*`` handshakes, and without backpressure a pixel's transfer on
+``sliced_*`` comes at most 20 ``clk`` edges after its transfer on
+``pixel_*`` (*Assemblage-BGU specification*, section "Pipeline and
 output FIFO"). Bench run ``workload`` measured 14 cycles (commit c89cf1c). A
 downstream side-band delay line that is written on every counted pixel
 transfer and read on every sliced transfer therefore needs 20 entries. It
@@ -241,26 +242,28 @@ with a core reset, which drops every pixel that the block holds.
 Resets
 ------
 
-===========  ========  ==================  ==========================================
-reset        clock     assertion           release
-===========  ========  ==================  ==========================================
-``rst_n``    ``clk``   asynchronous, at    at any time, through a two-flop
-                       any time            synchronizer
-``hresetn``  ``hclk``  asynchronous        on a rising ``hclk`` edge, within the
-                                           AHB-Lite input budget
-===========  ========  ==================  ==========================================
+===========  ========  ==================  ===================  =================================
+reset        clock     assertion           held for at least    release
+===========  ========  ==================  ===================  =================================
+``rst_n``    ``clk``   asynchronous, at    four ``clk`` edges   at any time, through a two-flop
+                       any time            and two ``hclk``     synchronizer
+                                           cycles, so that the
+                                           fabric sees it
+``hresetn``  ``hclk``  asynchronous        four ``hclk`` edges  on a rising ``hclk`` edge, within
+                                                                the AHB-Lite input budget
+===========  ========  ==================  ===================  =================================
 
-Each reset must be held for at least four edges of its clock. A reset of one
-domain leaves the other running. No handshake completes on a port while its
-domain is in reset.
+A reset of one domain leaves the other running. No handshake completes on a
+port while its domain is in reset.
 
 * ``rst_n`` alone ends any frame. Every stream ready and valid falls at once,
   and the pixels held in the block are lost. The fabric side reads
-  ``STATUS.CORE_RESET`` as 1, sets ``IRQ_STATUS.ABORTED`` if a frame was
-  running, and refuses ``START`` with ERROR until the core is out of reset.
-  A ``START`` accepted in the two ``hclk`` cycles before the reset is seen
-  also ends as aborted. After the release, the core waits for a new
-  ``START``, and both sources must send a new frame start.
+  ``STATUS.CORE_RESET`` as 1, sets ``IRQ_STATUS.ABORTED`` if a frame started
+  since the last fabric reset was running, and refuses ``START`` with ERROR
+  until the core is out of reset. A ``START`` accepted in the two ``hclk``
+  cycles before the reset is seen also ends as aborted. After the release,
+  the core waits for a new ``START``, and both sources must send a new frame
+  start.
 * ``hresetn`` alone returns the registers to their reset values and drops
   the start request. ``hreadyout`` stays high during the reset and no
   address phase is registered. A frame already running in the core goes on
@@ -270,12 +273,13 @@ domain is in reset.
 ``hresetn`` must be released on a rising ``hclk`` edge, as AHB-Lite
 requires, because the address-phase registers also take it as a synchronous
 reset. The first AHB-Lite transfer may come in the cycle after the release.
-It is accepted, but ``hreadyout`` stays low for the first three cycles of
-its data phase (three wait states), until the internal reset has ended and
-the core's state has crossed into ``hclk``. It then completes normally. In
-normal operation a write to ``CTRL``, ``GRID``, ``CELL`` or ``FCELL`` takes
-one wait state and every other transfer none (*Assemblage-BGU interface*,
-sections "Responses" and "Where requests meet").
+A transfer whose address phase falls in the first, second or third cycle
+after ``hresetn`` rises waits until the internal reset has ended (three, two
+or one wait states, the check of a checked write included), then completes
+normally. In normal operation a write to ``CTRL``, ``GRID``, ``CELL`` or
+``FCELL`` (and ``RANGE`` in release 1.2) takes one wait state and every
+other transfer none (*Assemblage-BGU interface*, sections "Responses" and
+"Where requests meet").
 
 Power
 -----

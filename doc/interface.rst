@@ -96,6 +96,18 @@ follows a change one ``hclk`` cycle later. ``BUSY`` is high from an accepted
 ``START`` until the frame is done or aborted, and while the core is still
 running a frame that began before a fabric reset.
 
+The core's state reaches the status through two-flop synchronizers. The
+times below are those of a read whose address phase ends on the given
+``hclk`` edge. ``CORE_RESET`` reads 1 from the third edge after ``rst_n``
+falls, or from the fourth when the fall comes too close to the first edge to
+be sampled. If a frame started since the last fabric reset is running,
+``ABORTED`` is set and ``BUSY`` falls together one ``hclk`` cycle after
+``CORE_RESET`` rises. For a frame that began before a fabric reset, ``BUSY``
+falls as ``CORE_RESET`` rises and nothing is set. At the end of a frame
+``DONE`` is set in the cycle in which ``BUSY`` falls, and it reads 1 at most
+6 ``clk`` cycles plus 9 ``hclk`` cycles after the ``clk`` edge of the
+frame's last sliced transfer.
+
 Responses
 ~~~~~~~~~
 
@@ -103,13 +115,17 @@ Reads and accepted writes complete with OKAY. A write to ``CTRL``, ``GRID``,
 ``CELL`` or ``FCELL`` takes one wait state (``hreadyout`` low, ``hresp`` low)
 in which its data is checked, because ``hreadyout`` leaves a flip-flop and the
 write data arrives only in the data phase. Every other transfer takes no wait
-state. A refused transfer gets the two-cycle ERROR response (``hreadyout`` low
-with ``hresp`` high, then both high), after the wait state where there is one,
-and changes nothing. During an ERROR response ``hrdata`` holds the data of the
+state, except in the three cycles after a fabric reset ("Where requests
+meet"). A write is decided on the status that a ``STATUS`` read returns at the
+edge that ends its last wait state, or its address phase when it has none. A
+refused transfer gets the two-cycle ERROR response (``hreadyout`` low with
+``hresp`` high, then both high), after the wait state where there is one, and
+changes nothing. During an ERROR response ``hrdata`` holds the data of the
 last read that completed with OKAY, or 0 if none has completed since the last
 fabric reset. A transfer is refused when:
 
-* ``hsize`` is not 2;
+* ``hsize`` is not 2, at any address, at once and without the wait state of
+  a checked write;
 * it writes ``GRID``, ``CELL``, ``FCELL``, ``X_RECIP``, ``Y_RECIP`` or
   ``LAMBDA`` while ``BUSY`` is high;
 * it writes a field of ``GRID``, ``CELL`` or ``FCELL`` with a value outside its
@@ -117,8 +133,8 @@ fabric reset. A transfer is refused when:
 * it writes ``CTRL`` with ``START`` set while ``BUSY`` or ``CORE_RESET`` is
   high.
 
-Writes to read-only registers and transfers to unmapped addresses complete
-with OKAY and change nothing. Unmapped addresses read 0.
+Word writes to read-only registers and word transfers to unmapped addresses
+complete with OKAY and change nothing. Unmapped addresses read 0.
 
 Where requests meet
 -------------------
@@ -138,22 +154,31 @@ read of a register in the transfer after a write    returns the new value
 to it
 ``IRQ_STATUS`` write-1-to-clear in the same cycle   the event wins and the bit stays set
 as a new event
-core reset while a frame runs                       frame ends, ``ABORTED`` set, no ``DONE``
+core reset while a frame runs                       frame ends, no ``DONE``; ``ABORTED`` set if
+                                                    the frame was started since the last fabric
+                                                    reset
 fabric reset while a frame runs                     frame runs to its end in the core, no
                                                     interrupt; ``BUSY`` reads 1 until it ends
-first AHB transfer in the cycle after ``hresetn``   accepted; ``hreadyout`` stays low for the
-rises                                               first three cycles of its data phase, until the
-                                                    internal reset has ended and the core's state
-                                                    has crossed into ``hclk``, then it completes
+fabric reset during the data phase of a ``START``   no frame starts
+fabric reset after a ``START`` has completed        its frame runs with the configuration written
+                                                    before it; ``BUSY`` reads 1 until it ends,
+                                                    no interrupt
+AHB transfer whose address phase falls in the       waits until the internal reset has ended
+first, second or third cycle after ``hresetn``      (three, two or one wait states, the check of a
+rises                                               checked write included), then completes
                                                     normally
-pairs arriving while the solver holds the other     ``pair_tready`` stays low until the solver
-half                                                releases it; no pair is lost
+last pair of a band written while the solver        the port takes up to two pairs of the next
+holds the other half                                band, which wait in the splatter;
+                                                    ``pair_tready`` then stays low until the
+                                                    solver releases the half; no pair is lost
 pixels arriving before the coefficients of the      ``pixel_tready`` stays low until the column
 first row are loaded                                sets are ready
 next pair updating the cell just written            forwarded from the held sum; the result is as
                                                     if the updates were applied in order
 ``sliced_tready`` low                               the slicer keeps computing into the FIFO, and
-                                                    ``pixel_tready`` falls once 20 pixels are held
+                                                    ``pixel_tready`` falls at the latest when 20
+                                                    pixels are held (*Assemblage-BGU
+                                                    specification*, "Pipeline and output FIFO")
 pairs or pixels arriving outside their pass         not accepted (ready low)
 ==================================================  =============================================
 
@@ -189,9 +214,10 @@ order. A captured copy with ``LOW`` > ``HIGH``, which only a scan shift can
 load, therefore gives ``HIGH``. With the reset values the sliced stream is
 release 1.0's.
 
-The range adds one stage to the slice pipeline, so the latency from pixel
-in to pixel out without backpressure is 15 cycles (14 in release 1.0, limit
-20). Throughput and every port are unchanged.
+The range adds one stage to the slice pipeline, so the latency without
+backpressure, from the ``clk`` edge of a pixel's transfer on ``pixel_*`` to
+the edge of its transfer on ``sliced_*``, is 15 cycles (14 in release 1.0,
+limit 20). Throughput and every port are unchanged.
 
 ==================================================  =============================================
 case                                                outcome

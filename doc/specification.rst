@@ -183,9 +183,11 @@ Band swap
 
 After the last pair of a band has been written, the splatter's half is handed
 to the solver together with its grid row and touched bits. If the solver still
-holds the other half, the splatter waits, and ``pair_tready`` stays low until
-the solver releases it. After the last band of the frame the solver may use
-every phase of the round.
+holds the other half, the splatter waits. A pair reaches the store two rounds
+after it is accepted, so the port has by then taken up to two pairs of the
+next band, which wait in the splatter. ``pair_tready`` then stays low until
+the solver releases the half, and no pair is lost. After the last band of the
+frame the solver may use every phase of the round.
 
 Solver
 ------
@@ -372,10 +374,17 @@ moves only the FIFO's read pointer, its count and the output register.
 The block counts the pixels it holds (accepted on ``pixel_*`` and not yet
 accepted on ``sliced_*``). ``pixel_tready`` is granted only while a new pixel
 keeps that count at 20 or less. A pixel can therefore wait behind at most 19
-others, and the latency from pixel in to pixel out stays within 20 cycles
-without backpressure, including after a stall. The pipeline depth from the
+others, and the latency without backpressure, from the ``clk`` edge of a
+pixel's transfer on ``pixel_*`` to the edge of its transfer on ``sliced_*``,
+stays within 20 cycles, including after a stall. The pipeline depth from the
 input register to the output register is at most 14 cycles, so the count stays
 below the limit at full rate.
+
+In the slice pass, once the first row's column sets are loaded and until the
+frame's last pixel is accepted, ``pixel_tready`` is high whenever 17 or fewer
+pixels are held, except in the cycle after one in which the frame's last pixel
+could have been accepted. The ready is registered and counts a pixel offered
+while it is high as accepted, so it can fall with 18 or 19 pixels held.
 
 Output range (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,14 +408,17 @@ cycles deep and the bound of 20 still holds.
 Solver throughput and the smallest band
 ---------------------------------------
 
-The solver gets one read slot per round while pairs flow. A band of ``P``
-pairs gives ``5P`` cycles and ``P`` slots. With every one of the
-``GX * GUIDE_BINS`` cells touched and ``C`` cycles per solved cell, the solver
-keeps up when ``5P >= GX * GUIDE_BINS * C``. A touched cell takes ``C = 197``
-cycles, so at ``GX = 16`` the smallest band is
-``ceil(16 * GUIDE_BINS * 197 / 5)`` pairs (5,044 at 8 bins, 3,783 at 6). The
-product target's band holds 57,600 pairs. A shorter band stalls the splatter, which the testbench
-checks with a short-band run.
+The solver gets one read slot per round while pairs flow, in phase 4. A band
+of ``P`` pairs gives ``5P`` cycles. A touched cell is solved 197 cycles after
+its read, and the next read could follow one cycle later, but it waits for the
+next solver slot, so a touched cell takes ``C = 200`` cycles while pairs flow.
+A band's first read comes 6 cycles after the write of its last pair, and the
+half is released 200 cycles after the band's last read. With every one of the
+``GX * GUIDE_BINS`` cells touched, the solver therefore keeps up when
+``5P >= GX * GUIDE_BINS * 200 + 6``, so at ``GX = 16`` the smallest band is
+3,842 pairs at 6 bins and 5,122 at 8. The product target's band holds 57,600
+pairs. A shorter band stalls the splatter, which the testbench checks with a
+short-band run.
 
 Resets
 ------
@@ -416,9 +428,10 @@ Resets
 ``bgu_reset_sync``. Every other flip-flop resets synchronously, because the
 kit's scan flip-flops have no asynchronous reset. A reset must be held for at
 least four edges of its clock, and every clock gate is forced open while its
-domain is in reset. Each AXI4-Stream ready and valid is the AND of its
-flip-flop and the synchronized reset, so it falls as soon as the domain enters
-reset. These port gates take a second two-flop synchronizer of the core reset,
+domain is in reset. ``rst_n`` must also be held for at least two ``hclk``
+cycles, so that the fabric sees the core reset. Each AXI4-Stream ready and
+valid is the AND of its flip-flop and the synchronized reset, so it falls as
+soon as the domain enters reset. These port gates take a second two-flop synchronizer of the core reset,
 next to the main one, so that they do not wait behind the reset's buffer tree.
 The two may release on edges one cycle apart. No ready or valid can rise in
 that cycle, because each rises only after a frame has started, and a start
@@ -429,11 +442,11 @@ synchronous reset. It is timed with the AHB-Lite inputs.
 A reset of one domain leaves the other running.
 
 * A core reset ends any frame. The fabric side sees the core in reset, drops
-  the start request, sets ``IRQ_STATUS.ABORTED`` if a frame was running, and
-  refuses ``START`` until the core is out of reset. The core's request
-  synchronizer resets to 1, so the core starts a frame only on a request that
-  it has seen low after the reset. The moment store needs no clearing,
-  because every touched bit is cleared.
+  the start request, sets ``IRQ_STATUS.ABORTED`` if a frame started since
+  the last fabric reset was running, and refuses ``START`` until the core is
+  out of reset. The core's request synchronizer resets to 1, so the core
+  starts a frame only on a request that it has seen low after the reset. The
+  moment store needs no clearing, because every touched bit is cleared.
 * A fabric reset returns the registers to their reset values and drops the
   start request. A frame already running in the core continues to its end.
   The core's active level is synchronized into ``hclk`` by flip-flops that

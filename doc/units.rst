@@ -5,7 +5,7 @@ The top ``bgu`` connects the units below. All signals are in the ``clk``
 domain unless the table says ``hclk``. Resets named ``rst_n`` inside a unit
 are the synchronized reset of its domain, used synchronously except where an
 output port is the AND of a flip-flop and this reset. ``GUIDE_BINS`` is a
-parameter of ``bgu`` (6 to 8, default 8) passed to every unit that needs it.
+parameter of ``bgu`` (6 to 8, default 6) passed to every unit that needs it.
 
 Hierarchy
 ---------
@@ -178,15 +178,18 @@ after the last band's last word is written.
 Solver timing
 -------------
 
-The solver takes 197 cycles for a touched cell and 4 cycles for an untouched
-one. A touched cell that follows untouched ones can wait up to 4 more cycles
-for its read slot. Each band adds about 8 cycles for the first slot, the
-release and the two cycles after ``band_release`` in which ``band_valid`` is
-not looked at. With every cell touched and ``GX = 16``, the solver keeps up
-with five clocks per pair when a band holds at least
-``ceil(16 * GUIDE_BINS * 197 / 5)`` pairs: 5,044 at 8 bins and 3,783 at 6.
-The product target's band holds 57,600 pairs. ``bgu_recip`` returns its result
-10 cycles after ``start``.
+The solver's last step on a touched cell comes 197 cycles after the cell's
+read, and an untouched cell takes 4 cycles. The next read can follow one
+cycle later, but while pairs flow the solver is granted the port only in
+phase 4, so a touched cell then takes 200 cycles. A touched cell that follows
+untouched ones can wait up to 4 more cycles for its read slot. The first read
+of a band comes 6 cycles after the write of the band's last pair, the half is
+released 200 cycles after the last read, and the solver looks at
+``band_valid`` again two cycles after ``band_release``. With every cell
+touched, the solver keeps up with five clocks per pair when a band of ``P``
+pairs meets ``5P >= GX * GUIDE_BINS * 200 + 6``: 3,842 pairs at ``GX = 16``
+and 6 bins, and 5,122 at 8. The product target's band holds 57,600 pairs.
+``bgu_recip`` returns its result 10 cycles after ``start``.
 
 The solver uses one 32 x 32 signed multiplier (radix-4 Booth rows and a
 carry-save tree) for every step. A result can feed the next step 8 cycles

@@ -161,7 +161,7 @@ budgets in place of release 1.0's where the row gives them.
 | slew, capacitance, fanout | Liberty and SDC limits, a buffer at every port | worst slew 317.3 ps against 320 ps at SS; every port buffered | worst slew 299.8 ps at SS; every port buffered | worst slew 317.3 ps at SS; every port buffered | passes; every port buffered | signoff `electrical` |
 | flat 240x60 frame, clocks per pair | at most 5.0 | 5.00, bit-exact, on the RTL and on the final netlist from four starts | the same on its final netlist | the same on its final netlist | the same on its final netlist at 870 ps | bench run `flat`; signoff `gatesim` |
 | slice pass, clocks per pixel | at most 1.0 | 1.00, on the RTL and on the final netlist | the same on its final netlist | the same on its final netlist | the same on its final netlist at 870 ps | bench run `workload`; signoff `gatesim` |
-| slicer latency without backpressure | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | 14 cycles on its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
+| slicer latency without backpressure, from the `clk` edge of a pixel's transfer to that of its sliced transfer | at most 20 cycles | 14 cycles on the RTL and on the final netlist; at most 20 pixels held after a stall | 14 cycles on its final netlist | 15 cycles (the added stage) on the patched RTL and its final netlist | 14 cycles on its final netlist | bench runs `workload` and `stress`; signoff `gatesim` |
 | size | 200,000 cells in the locked limits (twice the planned 100,000) | 95,076 cells as sign-off counts the synthesized netlist, 106,259 placed | the same netlist, 106,068 placed | 101,298 cells synthesized from the patched RTL, 106,960 placed | release 1.0's netlist, 109,257 placed | signoff `size`; `make check-block` |
 | outline | release 1.0: frozen at RTL freeze, die at most 66,632 um2; release 1.1: die at most 53,305 um2, 1.4:1 | die 305.424 x 218.16 um (66,631 um2); 53.2% at the start, 53.3% routed | die 272.16 x 194.4 um (52,908 um2); 67.3% at the start, 67.4% routed | release 1.0's, kept by the frozen check | release 1.0's; the LEF equals R17's byte for byte (R34) | flow/config.mk, flow/config_compact.mk; signoff `goals`; `make check-block` |
 | SLVT share | at most 28% of cells | 3.32%, 3,533 of 106,259 | 3.36%, 3,567 of 106,068 | 3.35%, 3,581 of 106,960 | 4.60%, 5,028 of 109,257 (LVT 30.3%) | `make check-block` |
