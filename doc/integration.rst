@@ -261,8 +261,9 @@ port while its domain is in reset.
   ``STATUS.CORE_RESET`` as 1, sets ``IRQ_STATUS.ABORTED`` if a frame started
   since the last fabric reset was running, and refuses ``START`` with ERROR
   until the core is out of reset. A ``START`` accepted in the two ``hclk``
-  cycles before the reset is seen also ends as aborted. After the release,
-  the core waits for a new ``START``, and both sources must send a new frame
+  cycles before the reset is seen also ends as aborted, and a frame reset
+  after its last sliced transfer can end as done. After the release, the
+  core waits for a new ``START``, and both sources must send a new frame
   start.
 * ``hresetn`` alone returns the registers to their reset values and drops
   the start request. ``hreadyout`` stays high during the reset and no

@@ -96,17 +96,18 @@ follows a change one ``hclk`` cycle later. ``BUSY`` is high from an accepted
 ``START`` until the frame is done or aborted, and while the core is still
 running a frame that began before a fabric reset.
 
-The core's state reaches the status through two-flop synchronizers. The
-times below are those of a read whose address phase ends on the given
-``hclk`` edge. ``CORE_RESET`` reads 1 from the third edge after ``rst_n``
-falls, or from the fourth when the fall comes too close to the first edge to
-be sampled. If a frame started since the last fabric reset is running,
-``ABORTED`` is set and ``BUSY`` falls together one ``hclk`` cycle after
-``CORE_RESET`` rises. For a frame that began before a fabric reset, ``BUSY``
-falls as ``CORE_RESET`` rises and nothing is set. At the end of a frame
-``DONE`` is set in the cycle in which ``BUSY`` falls, and it reads 1 at most
-6 ``clk`` cycles plus 9 ``hclk`` cycles after the ``clk`` edge of the
-frame's last sliced transfer.
+The core's state reaches the status through two-flop synchronizers. The times
+below are those of a read whose address phase ends on the given ``hclk`` edge.
+``CORE_RESET`` reads 1 from the third edge after ``rst_n`` falls, or from the
+fourth when the fall comes too close to the first edge to be sampled. If a
+frame started since the last fabric reset is running, ``ABORTED`` is set and
+``BUSY`` falls together one ``hclk`` cycle after ``CORE_RESET`` rises, or two
+when the ``START`` completes on that edge. A reset that follows the frame's
+last sliced transfer can end it as done instead ("Where requests meet"). For a
+frame that began before a fabric reset, ``BUSY`` falls as ``CORE_RESET`` rises
+and nothing is set. At the end of a frame ``DONE`` is set in the cycle in
+which ``BUSY`` falls, and it reads 1 at most 6 ``clk`` cycles plus 9 ``hclk``
+cycles after the ``clk`` edge of the frame's last sliced transfer.
 
 Responses
 ~~~~~~~~~
@@ -154,9 +155,15 @@ read of a register in the transfer after a write    returns the new value
 to it
 ``IRQ_STATUS`` write-1-to-clear in the same cycle   the event wins and the bit stays set
 as a new event
-core reset while a frame runs                       frame ends, no ``DONE``; ``ABORTED`` set if
-                                                    the frame was started since the last fabric
+core reset while a frame runs, before its last      frame ends, no ``DONE``; ``ABORTED`` set if
+sliced transfer                                     the frame was started since the last fabric
                                                     reset
+core reset after the frame's last sliced            the frame ends as ``DONE`` (within its bound)
+transfer, before ``DONE`` reads 1                   or as ``ABORTED``, and always as ``DONE``
+                                                    when ``rst_n`` falls more than 2 ``clk``
+                                                    cycles plus one ``hclk`` cycle after the
+                                                    ``clk`` edge of that transfer (5 ``clk``
+                                                    cycles at 943 ps and 2.5 ns)
 fabric reset while a frame runs                     frame runs to its end in the core, no
                                                     interrupt; ``BUSY`` reads 1 until it ends
 fabric reset during the data phase of a ``START``   no frame starts

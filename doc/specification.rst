@@ -443,10 +443,14 @@ A reset of one domain leaves the other running.
 
 * A core reset ends any frame. The fabric side sees the core in reset, drops
   the start request, sets ``IRQ_STATUS.ABORTED`` if a frame started since
-  the last fabric reset was running, and refuses ``START`` until the core is
-  out of reset. The core's request synchronizer resets to 1, so the core
-  starts a frame only on a request that it has seen low after the reset. The
-  moment store needs no clearing, because every touched bit is cleared.
+  the last fabric reset was running and the core's acknowledge of its end
+  was not sampled in ``hclk`` before the reset, and refuses ``START`` until
+  the core is out of reset. The acknowledge rises two ``clk`` cycles after
+  the frame's last sliced transfer, so a reset that comes after that
+  transfer can still end the frame as done. The core's request synchronizer
+  resets to 1, so the core starts a frame only on a request that it has seen
+  low after the reset. The moment store needs no clearing, because every
+  touched bit is cleared.
 * A fabric reset returns the registers to their reset values and drops the
   start request. A frame already running in the core continues to its end.
   The core's active level is synchronized into ``hclk`` by flip-flops that
